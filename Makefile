@@ -135,8 +135,16 @@ build/lpm_level/stamps/route: build/lpm_level/global_route.odb $(PARTITION_TCL) 
     constraints/lpm_level/func.sdc FORCE
 	$(stamp)
 
-build/lpm_level/final.odb build/lpm_level/final.def build/lpm_level/final.v &: build/lpm_level/stamps/route
+build/lpm_level/routed.odb: build/lpm_level/stamps/route
 	$(call openroad_stage,lpm_level,route)
+
+# the markers that detailed routing left, routed again, then extraction
+build/lpm_level/stamps/eco: build/lpm_level/routed.odb $(PARTITION_TCL) flow/eco_route.tcl \
+    flow/lpm_level/eco.tcl constraints/lpm_level/func.sdc FORCE
+	$(stamp)
+
+build/lpm_level/final.odb build/lpm_level/final.def build/lpm_level/final.v &: build/lpm_level/stamps/eco
+	$(call openroad_stage,lpm_level,eco)
 
 build/lpm_level/stamps/gds: build/lpm_level/final.def flow/lpm_level/gds.py FORCE
 	$(stamp)
@@ -165,10 +173,11 @@ $(PARTITION_VIEWS) &: build/lpm_level/stamps/views
 	    || { tail -n 30 build/lpm_level/logs/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts-lpm_level grt-lpm_level route-lpm_level gds-lpm_level views-lpm_level views
+.PHONY: cts-lpm_level grt-lpm_level route-lpm_level eco-lpm_level gds-lpm_level views-lpm_level views
 cts-lpm_level: build/lpm_level/cts.odb
 grt-lpm_level: build/lpm_level/global_route.odb
-route-lpm_level: build/lpm_level/final.odb
+route-lpm_level: build/lpm_level/routed.odb
+eco-lpm_level: build/lpm_level/final.odb
 gds-lpm_level: build/lpm_level/final.gds
 views-lpm_level: $(PARTITION_VIEWS) build/lpm_level/final.gds
 views: views-lpm_level

@@ -27,8 +27,16 @@ build/lpm_top/global_route.odb: build/lpm_top/stamps/grt
 build/lpm_top/stamps/route: build/lpm_top/global_route.odb $(TOP_TCL) $(TOP_SDC) flow/lpm_top/route.tcl FORCE
 	$(stamp)
 
-build/lpm_top/final.odb build/lpm_top/final.def build/lpm_top/final.v &: build/lpm_top/stamps/route
+build/lpm_top/routed.odb: build/lpm_top/stamps/route
 	$(call openroad_stage,lpm_top,route)
+
+# the markers that detailed routing left, routed again, then extraction
+build/lpm_top/stamps/eco: build/lpm_top/routed.odb $(TOP_TCL) $(TOP_SDC) flow/eco_route.tcl \
+    flow/lpm_top/eco.tcl FORCE
+	$(stamp)
+
+build/lpm_top/final.odb build/lpm_top/final.def build/lpm_top/final.v &: build/lpm_top/stamps/eco
+	$(call openroad_stage,lpm_top,eco)
 
 # layout of the top with the partition's and the SRAMs' own
 build/lpm_top/stamps/gds: build/lpm_top/final.def build/lpm_level/final.gds $(BLOCK_VIEWS_lpm_top) \
@@ -61,10 +69,11 @@ $(TOP_VIEWS) &: build/lpm_top/stamps/views
 	    || { tail -n 30 build/lpm_top/logs/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: cts-lpm_top grt-lpm_top route-lpm_top gds-lpm_top views-lpm_top
+.PHONY: cts-lpm_top grt-lpm_top route-lpm_top eco-lpm_top gds-lpm_top views-lpm_top
 cts-lpm_top: build/lpm_top/cts.odb
 grt-lpm_top: build/lpm_top/global_route.odb
-route-lpm_top: build/lpm_top/final.odb
+route-lpm_top: build/lpm_top/routed.odb
+eco-lpm_top: build/lpm_top/final.odb
 gds-lpm_top: build/lpm_top/final.gds
 views-lpm_top: $(TOP_VIEWS) build/lpm_top/final.gds
 views: views-lpm_top

@@ -15,13 +15,17 @@ file mkdir $views_dir
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${design}_$corner.spef
+# extraction alone does not annotate the timer: the written file is read back
+read_spef $views_dir/${design}_$corner.spef
 
 # The clock port's driving cell is left out, since write_timing_model would count it into
 # every arc.
 set stream [open constraints/$design/func.sdc]
 set constraints [read $stream]
 close $stream
-regsub -line {^set_driving_cell .*\[get_ports clk\]$} $constraints "" constraints
+if {![regsub -line {^set_driving_cell .*\[get_ports clk\]$} $constraints "" constraints]} {
+  error "constraints/$design/func.sdc sets no driving cell on the clock port"
+}
 set sdc_copy $views_dir/func_$corner.sdc
 set stream [open $sdc_copy w]
 puts $stream $constraints

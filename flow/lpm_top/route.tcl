@@ -11,19 +11,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
-check_antennas -report_file $build_dir/reports/antenna.rpt
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
-
-# extracted timing at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/reports/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/reports/final.spef
-}
-report_stage final
-report_clock_skew -digits 3
+# The router's passes stop after the first thirteen, with the database saved: the markers that
+# are left go to the ECO stage, which routes their nets again.
+set route_end_iter 13
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -save_guide_updates -verbose 1 \
+  -droute_end_iter $route_end_iter
+write_db $build_dir/routed.odb

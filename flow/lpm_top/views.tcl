@@ -18,6 +18,8 @@ file mkdir $views_dir
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${design}_$corner.spef
+# extraction alone does not annotate the timer: the written file is read back
+read_spef $views_dir/${design}_$corner.spef
 
 # The clock ports get no driving cell in this copy, since write_timing_model would count it into
 # every arc.

@@ -1,0 +1,28 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/lpm_level/chains.tcl
+source $flow_dir/lpm_level/clocks.tcl
+source $flow_dir/eco_route.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/routed.odb
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+
+# the markers that the route stage left, routed again
+eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+check_antennas -report_file $build_dir/reports/antenna.rpt
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
+
+# extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/reports/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/reports/final.spef
+}
+report_stage final
+report_clock_skew -digits 3
+report_bank_skew $build_dir/reports/final_bank_skew.rpt
