@@ -49,3 +49,8 @@ input_ns = [0.0, 5.9]
 output_ns = [0.0, 5.9]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+[[allow]]
+what = "constant_output"
+names = ["out_key[0]", "out_key[1]", "out_key[2]", "out_key[3]", "out_key[4]", "out_key[5]"]
+reason = "each level consumes the key's top six bits and passes the rest up by six places, so the six low bits leave every partition as zeros (Sancerre-LPM interface, Partition ports)"
