@@ -1,6 +1,6 @@
-# Routing ECO on a routed database: the nets named in the router's marker report lose their
-# wires, are routed again globally and then in detail, with every other wire kept. The stage
-# that sources this file writes the result; the report of the second pass is the one that counts.
+# Routing ECO on a routed database: the nets named in the router's marker report, and every net
+# that a repair touched, lose their wires, are routed again globally and then in detail, with
+# every other wire kept. The router then checks the whole database again.
 
 # signal nets named as a source of a marker in a detailed-route report
 proc marker_nets {report} {
@@ -37,11 +37,102 @@ proc marker_nets {report} {
   return [list $markers $nets]
 }
 
-# route the marker nets again; returns the number of markers the report held
+# cell, place and orientation of every instance, and the pins of every net, to find what a
+# repair changed
+proc placement_snapshot {} {
+  set block [ord::get_db_block]
+  set snapshot [dict create]
+  foreach inst [$block getInsts] {
+    dict set snapshot inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    dict set snapshot net [$net getName] [net_pins $net]
+  }
+  return $snapshot
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc routable {net} {
+  return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# Signal nets on instances that are new, resized or moved since the snapshot, and nets whose
+# pins changed. A removed buffer leaves its loads on the driver's net, whose old wires then no
+# longer reach them.
+proc touched_nets {snapshot} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $snapshot inst $name] && [dict get $snapshot inst $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[routable $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![routable $net] || [dict exists $nets $name]} {
+      continue
+    }
+    if {![dict exists $snapshot net $name] || [dict get $snapshot net $name] ne [net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Repair setup, hold, slew, capacitance and antennas on the routed database. Fill comes out
+# first so that new and resized cells can be placed, and goes back afterwards. Every net on a
+# new, resized or moved cell goes on the list that eco_route routes again.
+set ::eco_nets {}
+proc eco_repair_timing {fill_cells setup_margin hold_margin {constant_pins {}}} {
+  set snapshot [placement_snapshot]
+  remove_fillers
+
+  # A pin held by case analysis passes no slew, so its net is repaired with the constant lifted.
+  # Sign-off read slews about 12% above the flow's on the same routes, hence the margins.
+  foreach pin $constant_pins {
+    unset_case_analysis [get_pins [lindex $pin 0]]
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  foreach pin $constant_pins {
+    set_case_analysis [lindex $pin 1] [get_pins [lindex $pin 0]]
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,buffer"
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+
+  # Nets that detailed routing lengthened can break the antenna rule again. Diodes go in on the
+  # routed wires, and their nets join the ECO list. Jumpers are left out, since they rewrite
+  # routed wires into diagonal segments that the router rejects (DRT-1010).
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
+  check_placement -verbose
+  set ::eco_nets [touched_nets $snapshot]
+  puts "timing and antenna repair touched [llength $::eco_nets] nets"
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
+# route the marker nets and the repaired nets again
 proc eco_route {report drc_out} {
   lassign [marker_nets $report] markers nets
-  if {$markers == 0} {
-    puts "no markers: detailed route kept as it is"
+  set nets [lsort -unique [concat $nets $::eco_nets]]
+  if {[llength $nets] == 0} {
+    puts "no markers and no repaired nets: detailed route kept as it is"
     file copy -force $report $drc_out
     return 0
   }

@@ -7,17 +7,42 @@ open_stage $build_dir/routed.odb
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# the markers that the route stage left, routed again
-eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+# ROUTE_ECO=1 repairs timing, slew, capacitance and antennas on the routed wires and routes the
+# touched and marker nets again. The router then checks the whole database again, which takes as
+# long as its first passes, and it stops with DRT-1010 on the rerouted tie nets of the banks'
+# tie-off pins. Until that is solved, the stage keeps the routed database with its markers.
+if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
+  puts "ECO skipped (ROUTE_ECO is not 1): markers of the route stage kept"
+  file copy -force $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+} else {
+  define_process_corner -ext_model_index 0 X
+  # timing of the routed wires
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/reports/routed.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/reports/routed.spef
+  }
+  report_stage routed
+
+  # Repair on the extracted wires. Detailed routing lengthened some nets well past their global
+  # route (a clock gate's enable reached 0.18 pF and a 2.6 ns slew), so slew and capacitance
+  # come first. The registered BIST enable is a constant in the flow's mode, yet it drives all
+  # four banks.
+  eco_repair_timing $fill_cells 0.15 0.08 {{bist_en_q_reg/Q 0}}
+  eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+}
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
+write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # extracted timing at both corners
-define_process_corner -ext_model_index 0 X
+if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
+  define_process_corner -ext_model_index 0 X
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/reports/final.spef
 foreach corner $corners {

@@ -7,8 +7,15 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# the markers that the route stage left, routed again
-eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+# ROUTE_ECO=1 routes the marker nets of the route stage again. The router then checks the whole
+# database afresh, which takes as long as its first passes, so by default the stage keeps the
+# routed database with its markers.
+if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
+  puts "ECO skipped (ROUTE_ECO is not 1): markers of the route stage kept"
+  file copy -force $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+} else {
+  eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+}
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 write_db $build_dir/final.odb
