@@ -23,3 +23,7 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 010-top-walker-register,95568d1,lpm_top,cts,0.155,0.00,0.044,,,377974
 010-top-walker-register,95568d1,lpm_top,global_route,-4.165,-341.44,0.083,0,,387612
 010-top-walker-register,95568d1+second-repair-round,lpm_top,global_route_trial,0.047,0.00,0.083,0,,388002
+011-first-full-pass,642c7f5,lpm_level,detailed_route_14_passes,,,,,16,
+011-first-full-pass,0fa39a3,lpm_level,final,-0.774,-7.57,-0.019,,16,348358
+011-first-full-pass,0fa39a3,lpm_level,signoff_fail,-1.342,,-0.043,,2,348358
+011-first-full-pass,642c7f5,lpm_top,detailed_route_pass_10_running,,,,,1797,
