@@ -38,7 +38,11 @@ Two forms of the ECO stage were run on the routed database and stopped:
   +0.165 ns of setup and +0.080 ns of hold, but detailed routing stopped at the end of its first
   pass with DRT-1010 (a non-orthogonal wire) on the tie nets of the banks' tie-off pins, near
   y = 549 um, and on one output port's tie net. Keeping the tie nets out of the repair stops
-  antenna repair instead (ODB-0373), since two tie nets need diodes.
+  antenna repair instead (ODB-0373), since two tie nets need diodes. Two more trials stopped at
+  the same first pass with DRT-1010 on the same nets: one that left every net on a bank pin or
+  a port with its old wires, and one without antenna repair. The marker-only form did not stop
+  this way, so the timing repair itself brings the diagonal segments, at the pins of the upper
+  banks (mirrored, pins on their lower edge at y = 549.54 um). Their cause is not found.
 
 The stage therefore keeps the routed database with its markers unless ROUTE_ECO=1 is given,
 and that is the final database of this pass.
@@ -47,8 +51,10 @@ Sign-off
 --------
 
 ``signoff run`` ran every check in the three modes (func, shift, bist) at the three corners.
-The verdict is SIGNOFF FAIL: 23 checks passed, and routing, antenna, drc, lvs, slack and
-electrical failed. Each miss is a row of signoff/pending.
+The recorded run at 0fa39a3 gave SIGNOFF FAIL: 23 checks passed, and routing, antenna, drc,
+lvs, slack and electrical failed. Each miss is now a row of signoff/pending, and the same run
+at 8ff6a41 on the same database gives SIGNOFF OPEN: 24 checks passed (record among them), with
+routing, antenna, drc, lvs, slack and electrical open.
 
 .. list-table::
    :header-rows: 1

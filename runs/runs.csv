@@ -26,4 +26,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 011-first-full-pass,642c7f5,lpm_level,detailed_route_14_passes,,,,,16,
 011-first-full-pass,0fa39a3,lpm_level,final,-0.774,-7.57,-0.019,,16,348358
 011-first-full-pass,0fa39a3,lpm_level,signoff_fail,-1.342,,-0.043,,2,348358
-011-first-full-pass,642c7f5,lpm_top,detailed_route_pass_10_running,,,,,1797,
+011-first-full-pass,642c7f5,lpm_top,detailed_route_pass_11_running,,,,,990,
+011-first-full-pass,8ff6a41,lpm_level,signoff_open,-1.342,,-0.043,,2,348358

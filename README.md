@@ -4,7 +4,7 @@ Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router,
 
 ![lpm_level, final database of run 011](runs/lpm_level-final.png)
 
-The design is **not signed off**. The partition has been taken through detailed routing to GDS and hand-off views, and `signoff run` has run on it in every mode and corner with the verdict SIGNOFF FAIL (run 011, 0fa39a3): setup, hold, slew, capacitance, antenna and the route stage's 16 markers are open. The top's detailed route on the partition's clock-tree abstract had not ended when this revision was written, so the top has no GDS, view or sign-off run yet, and RTL freeze has not been declared. The picture shows the partition's final database: four node banks, the logic band between them, and the column gap without rows that carries the control pins up from the south edge.
+The design is **not signed off**. The partition has been taken through detailed routing to GDS and hand-off views, and `signoff run` has run on it in every mode and corner: SIGNOFF OPEN, with setup, hold, slew, capacitance, antennas and the route stage's 16 markers on the pending list (run 011, 8ff6a41). The top's detailed route on the partition's clock-tree abstract had not ended when this revision was written, so the top has no GDS, view or sign-off run yet, and RTL freeze has not been declared. The picture shows the partition's final database: four node banks, the logic band between them, and the column gap without rows that carries the control pins up from the south edge.
 
 ## Targets
 
@@ -35,7 +35,7 @@ Closed so far: the specification (doc/spec.rst), the interface manual (doc/inter
 Open:
 
 - The partition's sign-off misses (run 011), each a row of signoff/pending: setup on the window's clock-gate enables, whose nets detailed routing lengthened; hold at one bank's data inputs; the banks' `A_BIST_EN` slew, whose net the flow's mode holds constant; bank `A_DOUT` capacitance; 24 antenna nets; and the route stage's 16 markers (spacing beside non-default clock nets, 3 shorts). The ECO stage's repair closed setup and hold in the flow (+0.165 ns, +0.080 ns), but its route stops with DRT-1010 on rerouted tie nets at the banks' tie-off pins, so `ROUTE_ECO=1` is off by default and this pass kept the routed database.
-- The top. Its detailed route on the partition's clock-tree abstract (whose LEF is identical to the routed view's) stood at 1,797 markers after 10 passes at this revision, with the route stage capped at 14 passes. Its final database, GDS, views and `signoff run` follow when it ends, and so do the checks that need it: flat timing, cross-level skew, the top's electromigration, TopMetal2 spacing, taps, and the top's scan and reset simulations. The top of this pass was run stage by stage outside make, on the abstract; `make` builds it on the routed views.
+- The top. Its detailed route on the partition's clock-tree abstract (whose LEF is identical to the routed view's) stood at 990 markers after 11 passes at this revision, with the route stage capped at 14 passes. Its final database, GDS, views and `signoff run` follow when it ends, and so do the checks that need it: flat timing, cross-level skew, the top's electromigration, TopMetal2 spacing, taps, and the top's scan and reset simulations. The top of this pass was run stage by stage outside make, on the abstract; `make` builds it on the routed views.
 - The partition's utilization is 55.99%, just under 56%. The outline that 56% gives from this pass's cell area is the present one (runs/011).
 - The top's flat skew: the partitions' registers were clocked 0.33 to 0.36 ns after the top's own at the tree (estimate), over the 300 ps bar.
 - RTL freeze is not declared: the top has not reached sign-off.
@@ -103,8 +103,9 @@ runs/runs.csv holds one row per run (stage reached, WNS, TNS, hold, overflow, DR
 | 010-top-walker-register | 95568d1 + second repair round | lpm_top | global route, trial | +0.047 | 0 | +0.083 | 0 | | 388,002 |
 | 011-first-full-pass | 5aa53fd flow, 642c7f5 route stage | lpm_level | detailed route, 14 passes | | | | | 16 markers | |
 | 011-first-full-pass | 0fa39a3 | lpm_level | final, flow | -0.774 | -7.57 | -0.019 | | 16 markers | 348,358 |
-| 011-first-full-pass | 0fa39a3 | lpm_level | `signoff run`, FAIL | -1.342 | | -0.043 | | 2 DRC, 3 LVS shorts | 348,358 |
-| 011-first-full-pass | 642c7f5 route stage | lpm_top | detailed route, tenth pass (running) | | | | | 1,797 markers | |
+| 011-first-full-pass | 0fa39a3 | lpm_level | `signoff run --record`, FAIL | -1.342 | | -0.043 | | 2 DRC, 3 LVS shorts | 348,358 |
+| 011-first-full-pass | 8ff6a41 | lpm_level | `signoff run`, OPEN | -1.342 | | -0.043 | | 2 DRC, 3 LVS shorts | 348,358 |
+| 011-first-full-pass | 642c7f5 route stage | lpm_top | detailed route, eleventh pass (running) | | | | | 990 markers | |
 
 Areas are standard-cell areas. Slack is at the slow corner with 5% derates and 0.25 ns uncertainty; hold is at the fast corner.
 
