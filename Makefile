@@ -139,7 +139,7 @@ build/lpm_level/routed.odb: build/lpm_level/stamps/route
 	$(call openroad_stage,lpm_level,route)
 
 # the markers that detailed routing left, routed again, then extraction
-build/lpm_level/stamps/eco: build/lpm_level/routed.odb $(PARTITION_TCL) flow/eco_route.tcl \
+build/lpm_level/stamps/eco: build/lpm_level/routed.odb $(PARTITION_TCL) flow/eco_route.tcl flow/extract_routed.tcl \
     flow/lpm_level/eco.tcl constraints/lpm_level/func.sdc FORCE
 	$(stamp)
 

@@ -94,12 +94,39 @@ proc touched_nets {snapshot} {
   return [dict values $nets]
 }
 
-# Repair setup, hold, slew, capacitance and antennas on the routed database. Fill comes out
-# first so that new and resized cells can be placed, and goes back afterwards. Every net on a
-# new, resized or moved cell goes on the list that eco_route routes again.
+# Cells that the snapshot holds unchanged are LOCKED while the legaliser runs, so that only new
+# and resized cells move; they are PLACED again after it.
+proc legalize_changed {snapshot} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $snapshot inst $name]} {
+      continue
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict get $snapshot inst $name] eq $now} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "legalized with [llength $locked] unchanged cells locked"
+}
+
+# Repair setup, hold, slew, capacitance and antennas on the routed database. The incremental
+# global route opens before the first edit, so that it follows every net that the repairs
+# create or change; eco_route closes it. Fill comes out first so that new and resized cells can
+# be placed; eco_route puts it back after the detailed route.
 set ::eco_nets {}
+set ::eco_open 0
 proc eco_repair_timing {fill_cells setup_margin hold_margin {constant_pins {}}} {
   set snapshot [placement_snapshot]
+  global_route -start_incremental
+  set ::eco_open 1
   remove_fillers
 
   # A pin held by case analysis passes no slew, so its net is repaired with the constant lifted.
@@ -113,22 +140,21 @@ proc eco_repair_timing {fill_cells setup_margin hold_margin {constant_pins {}}} 
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
+  legalize_changed $snapshot
 
   # Nets that detailed routing lengthened can break the antenna rule again. Diodes go in on the
   # routed wires, and their nets join the ECO list. Jumpers are left out, since they rewrite
   # routed wires into diagonal segments that the router rejects (DRT-1010).
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+  legalize_changed $snapshot
   check_placement -verbose
   set ::eco_nets [touched_nets $snapshot]
   puts "timing and antenna repair touched [llength $::eco_nets] nets"
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
 }
 
-# route the marker nets and the repaired nets again
-proc eco_route {report drc_out} {
+# route the marker nets and the repaired nets again, with the router's passes capped as in the
+# route stages, then fill
+proc eco_route {report drc_out fill_cells {end_iter 13}} {
   lassign [marker_nets $report] markers nets
   set nets [lsort -unique [concat $nets $::eco_nets]]
   if {[llength $nets] == 0} {
@@ -136,7 +162,9 @@ proc eco_route {report drc_out} {
     file copy -force $report $drc_out
     return 0
   }
-  global_route -start_incremental
+  if {!$::eco_open} {
+    global_route -start_incremental
+  }
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -144,6 +172,10 @@ proc eco_route {report drc_out} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $drc_out -save_guide_updates -verbose 1
+  set ::eco_open 0
+  detailed_route -output_drc $drc_out -save_guide_updates -verbose 1 -droute_end_iter $end_iter
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
   return $markers
 }

@@ -11,16 +11,15 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ROUTE_ECO=1 repairs timing, slew, capacitance and antennas on the routed wires and routes the
 # touched and marker nets again. The router then checks the whole database again, which takes as
-# long as its first passes, and it stops with DRT-1010 on the rerouted tie nets of the banks'
-# tie-off pins. Until that is solved, the stage keeps the routed database with its markers.
+# long as its first passes. By default the stage keeps the routed database with its markers.
 if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
   puts "ECO skipped (ROUTE_ECO is not 1): markers of the route stage kept"
   file copy -force $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
 } else {
-  define_process_corner -ext_model_index 0 X
-  # timing of the routed wires
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/reports/routed.spef
+  # timing of the routed wires, extracted in a session of its own (see extract_routed.tcl)
+  set ::env(DESIGN) $design
+  exec openroad -no_init -no_splash -exit -threads $threads $flow_dir/extract_routed.tcl \
+    > $build_dir/logs/extract_routed.log 2>@1
   foreach corner $corners {
     read_spef -corner $corner $build_dir/reports/routed.spef
   }
@@ -31,7 +30,7 @@ if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
   # come first. The registered BIST enable is a constant in the flow's mode, yet it drives all
   # four banks.
   eco_repair_timing $fill_cells 0.15 0.08 {{bist_en_q_reg/Q 0}}
-  eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+  eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt $fill_cells
 }
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
@@ -40,9 +39,7 @@ write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # extracted timing at both corners
-if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
-  define_process_corner -ext_model_index 0 X
-}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/reports/final.spef
 foreach corner $corners {

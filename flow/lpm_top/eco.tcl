@@ -14,7 +14,7 @@ if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
   puts "ECO skipped (ROUTE_ECO is not 1): markers of the route stage kept"
   file copy -force $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
 } else {
-  eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
+  eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt $fill_cells
 }
 check_antennas -report_file $build_dir/reports/antenna.rpt
 

@@ -11,9 +11,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# The router's passes stop after the first thirteen, with the database saved: the markers that
+# The router's passes stop after the first ten, with the database saved: the markers that
 # are left go to the ECO stage, which routes their nets again.
-set route_end_iter 13
+set route_end_iter 9
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -save_guide_updates -verbose 1 \
   -droute_end_iter $route_end_iter
 write_db $build_dir/routed.odb
