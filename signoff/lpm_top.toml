@@ -44,10 +44,15 @@ name = "bist"
 sdc = ["constraints/lpm_top/bist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_level2/scan_in[0]" = 0, "u_level2/scan_in[1]" = 0, "u_level2/scan_in[2]" = 0, "u_level2/scan_in[3]" = 0, "u_level2/scan_in[4]" = 0, "u_level2/scan_in[5]" = 0, "u_level2/scan_in[6]" = 0, "u_level2/scan_in[7]" = 0, "u_level3/scan_in[0]" = 0, "u_level3/scan_in[1]" = 0, "u_level3/scan_in[2]" = 0, "u_level3/scan_in[3]" = 0, "u_level3/scan_in[4]" = 0, "u_level3/scan_in[5]" = 0, "u_level3/scan_in[6]" = 0, "u_level3/scan_in[7]" = 0, "u_level4/scan_in[0]" = 0, "u_level4/scan_in[1]" = 0, "u_level4/scan_in[2]" = 0, "u_level4/scan_in[3]" = 0, "u_level4/scan_in[4]" = 0, "u_level4/scan_in[5]" = 0, "u_level4/scan_in[6]" = 0, "u_level4/scan_in[7]" = 0, "u_level5/scan_in[0]" = 0, "u_level5/scan_in[1]" = 0, "u_level5/scan_in[2]" = 0, "u_level5/scan_in[3]" = 0, "u_level5/scan_in[4]" = 0, "u_level5/scan_in[5]" = 0, "u_level5/scan_in[6]" = 0, "u_level5/scan_in[7]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched by location after global placement; the RTL declares the ports with the outputs tied low"
+reason = "scan chains and lockup latches are stitched by location after global placement; the RTL declares the ports with the outputs tied low, and ties the partitions' scan inputs to zero, where the layout drives them from the lockup latches; with scan_en at 0 the partitions do not read them"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "host_data[57]", "host_data[58]", "host_data[59]"]
+reason = "ignored by definition: the APB address is a byte address whose bits 1:0 are ignored (Sancerre-LPM interface, Top-level ports), and host_data[59:57] are zero in a header and ignored in every data beat (Sancerre-LPM interface, Host stream)"
 
 [[allow]]
 what = "latch"
@@ -85,6 +90,25 @@ reason = "transfer held stable in pclk registers while the request is high; the 
 scheme = "qualified"
 from = ["u_apb_bridge.resp_rdata", "u_apb_bridge.resp_error"]
 reason = "answer held stable in clk registers while the acknowledge is high; the APB side samples it after its acknowledge synchronizer"
+
+# In func and bist the scan ports are wired like any other port, so the SDC keeps them under the
+# budget of their clock's neighbours: the core clock's host budget for the core chains and the
+# APB budget for the APB chain.
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func", "bist"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func", "bist"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
 
 # shift mode keeps the mission-mode budgets on the functional ports, so that no path is left unconstrained
 [[timing.port]]
