@@ -156,7 +156,17 @@ proc eco_repair_timing {fill_cells setup_margin hold_margin {constant_pins {}}} 
 # route stages, then fill
 proc eco_route {report drc_out fill_cells {end_iter 13}} {
   lassign [marker_nets $report] markers nets
-  set nets [lsort -unique [concat $nets $::eco_nets]]
+  # The router, given routed nets with a non-default rule (the clock nets above the leaves),
+  # wrote 235 of them back open on a partition while it reported no marker there (found by
+  # sign-off's routing and LVS checks). Every such net is therefore routed again from its guide.
+  set ndr_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[routable $net] && [$net getNonDefaultRule] ne "NULL"} {
+      lappend ndr_nets $net
+    }
+  }
+  puts "[llength $ndr_nets] nets with a non-default rule routed again"
+  set nets [lsort -unique [concat $nets $::eco_nets $ndr_nets]]
   if {[llength $nets] == 0} {
     puts "no markers and no repaired nets: detailed route kept as it is"
     file copy -force $report $drc_out

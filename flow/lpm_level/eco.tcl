@@ -9,11 +9,13 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# The stage repairs timing, slew, capacitance and antennas on the routed wires and routes the
-# touched and marker nets again. The router then checks the whole database again, which takes as
-# long as its first passes. ROUTE_ECO=0 keeps the routed database with its markers instead.
-if {[info exists ::env(ROUTE_ECO)] && $::env(ROUTE_ECO) eq "0"} {
-  puts "ECO skipped (ROUTE_ECO is 0): markers of the route stage kept"
+# ROUTE_ECO=1 repairs timing, slew, capacitance and antennas on the routed wires and routes the
+# touched, marker and non-default-rule nets again; the router then checks the whole database
+# again, which takes as long as its first passes. Its first form left clock nets open, and the
+# present form has not yet been seen to end, so by default the stage keeps the routed database
+# with its markers.
+if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
+  puts "ECO skipped (ROUTE_ECO is not 1): markers of the route stage kept"
   file copy -force $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
 } else {
   # timing of the routed wires, extracted in a session of its own (see extract_routed.tcl)
