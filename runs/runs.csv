@@ -28,3 +28,8 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 011-first-full-pass,0fa39a3,lpm_level,signoff_fail,-1.342,,-0.043,,2,348358
 011-first-full-pass,642c7f5,lpm_top,detailed_route_pass_11_running,,,,,990,
 011-first-full-pass,8ff6a41,lpm_level,signoff_open,-1.342,,-0.043,,2,348358
+012-eco-and-top,b17dda7,lpm_level,eco_first_form_14_passes,-0.129,-0.31,-0.185,,3,
+012-eco-and-top,b17dda7,lpm_level,signoff_fail_eco_first_form,-0.515,,-0.131,,365,351540
+012-eco-and-top,49be680,lpm_level,signoff_open_run011_final,-1.342,,-0.043,,2,348358
+012-eco-and-top,b17dda7,lpm_top,detailed_route_10_passes,,,,,1797,
+012-eco-and-top,b17dda7,lpm_top,final,-0.657,-52.34,0.082,,1797,

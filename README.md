@@ -4,7 +4,9 @@ Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router,
 
 ![lpm_level, final database of run 011](runs/lpm_level-final.png)
 
-The design is **not signed off**. The partition has been taken through detailed routing to GDS and hand-off views, and `signoff run` has run on it in every mode and corner: SIGNOFF OPEN, with setup, hold, slew, capacitance, antennas and the route stage's 16 markers on the pending list (run 011, 8ff6a41). The top's detailed route on the partition's clock-tree abstract had not ended when this revision was written, so the top has no GDS, view or sign-off run yet, and RTL freeze has not been declared. The picture shows the partition's final database: four node banks, the logic band between them, and the column gap without rows that carries the control pins up from the south edge.
+![lpm_top, final database of run 012](runs/lpm_top-final.png)
+
+The design is **not signed off**. Both levels have been taken from RTL through detailed routing to GDS and hand-off views, and `signoff run` has run on each in every mode and corner (run 012). The partition gives SIGNOFF OPEN: setup, hold, slew, capacitance, antennas and the route stage's 16 markers are on the pending list. The top's run gives SIGNOFF FAIL on every check that had reported when this revision was written (all but drc, which was still running): its route stage stopped after ten passes with 1,797 markers, and its timing, slew, IR drop and electromigration miss as well. RTL freeze is declared at 95568d1 (below). The first picture shows the partition's final database: four node banks, the logic band between them, and the column gap without rows that carries the control pins up from the south edge. The second shows the top: the four partitions, and the band between them that holds the top's own logic and its two SRAMs.
 
 ## Targets
 
@@ -13,8 +15,8 @@ Each measured figure names the run and the commit that made it. Figures before d
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | sign-off WNS -1.342 ns in func and -1.195 ns in bist, 43 endpoints (+0.066 ns at global route, estimate) | run 011, 0fa39a3 (runs/008, 5aa53fd) |
-| core clock, top | 8.695 ns | WNS +0.047 ns, TNS 0 at global route with a second repair round on the new routes (estimate); -4.165 ns with one round, on nets that the incremental route detoured through the band's centre | runs/010, 95568d1 and the global-route stage of this revision |
-| hold at the fast corner | no violation | partition -0.043 ns at sign-off (6 endpoints); top +0.083 ns at global route (estimate) | run 011, runs/010 |
+| core clock, top | 8.695 ns | sign-off WNS -1.283 ns in func (436 endpoints) and -1.003 ns in bist, on the partition's views; flat -1.314 ns, inside a partition (+0.047 ns at global route, estimate) | run 012, b17dda7 (runs/010) |
+| hold at the fast corner | no violation | partition -0.043 ns at sign-off (6 endpoints); top met at sign-off on the partition's views; flat -0.043 ns, inside a partition | run 011 and run 012 |
 | partition latency, `in_` to `out_` | at most 6 cycles | 5 (`bench_latency_cycles`) | `signoff run signoff/lpm_level.toml --only bench`, c012c7c |
 | throughput, no rebuild | 1000 lookups per kcycle | 1000 (`bench_lookups_per_kcycle`) | `signoff run signoff/lpm_top.toml --only bench`, 95568d1 |
 | throughput during a rebuild | at least 875 lookups per kcycle | 981 (`bench_rebuild_lookups_per_kcycle`) | as above |
@@ -22,23 +24,25 @@ Each measured figure names the run and the commit that made it. Figures before d
 | plain top-level channels | at most 40 um | 39.84 um by construction | runs/009, 1232763 |
 | partition size | planned 16,000 cells (locked `cells` 32,000) | 9,980 cells after synthesis with W = 32 | runs/007, d3db1da |
 | top's own size | planned 13,000 cells (locked `cells` 26,000) | 16,898 cells after synthesis | `make synth-lpm_top`, 95568d1 |
-| cross-level clock arrival | partitions' registers within 300 ps of the top's | +0.33 to +0.36 ns after the tree (estimate, from the views) | runs/009, 1232763 |
-| static IR drop | 0.6% partition, 1.0% top, at peak power | partition 0.096% with ideal supplies at its TopMetal1 pins; top not measured | run 011, 0fa39a3 |
-| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 33.2% of the bar (`make check-em-lpm_level`); top not measured | run 011, 0fa39a3 |
-| DRC, LVS, antennas | clean | partition: 2 DRC (M2.b, M3.b), 3 LVS shorts, 24 antenna nets; top not run | run 011, 0fa39a3 |
-| BIST on all 18 macros in the final netlist | passes | passes on RTL (`+test=bist`); final netlist not built | `signoff run signoff/lpm_top.toml --only bench`, 95568d1 |
+| cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.123 ns (slow) and +0.121 ns (fast), flat on the final netlists and SPEF (`make check-clock-skew`) | run 012, b17dda7 |
+| static IR drop | 0.6% partition, 1.0% top, at peak power | partition 0.096% with ideal supplies at its TopMetal1 pins; top 3.94% VDD and 5.06% VSS, fed at the ten taps | run 011, 0fa39a3; run 012, b17dda7 |
+| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 33.2% of the bar; top: Metal1 at 888.7% of the bar beside the north-centre VSS tap (`make check-em-<level>`) | run 011, 0fa39a3; run 012, b17dda7 |
+| DRC, LVS, antennas | clean | partition: 2 DRC (M2.b, M3.b), 3 LVS shorts, 24 antenna nets; top: DRC still running at this revision, 93 LVS shorts, 70 antenna nets, 1,797 router markers | run 011, 0fa39a3; run 012, b17dda7 |
+| BIST on all 18 macros in the final netlist | passes | passes in the top's gate-level simulation (`+test=bist` and `bist_invert` on the top's final netlist, with the partitions as RTL); the partition's own gate-level simulation passes on its final netlist | run 012, b17dda7 |
 
 ## Status
 
-Closed so far: the specification (doc/spec.rst), the interface manual (doc/interface.rst), the design review table (doc/design_review.rst), the integration notes (doc/integration.rst), the protocol models (doc/protocol_models.rst, `make model`), the RTL of both levels, both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to detailed route, and the partition's GDS and hand-off views. `make signoff` exists and has been run only as far as the list below says.
+Closed so far: the specification (doc/spec.rst), the interface manual (doc/interface.rst), the design review table (doc/design_review.rst), the integration notes (doc/integration.rst), the protocol models (doc/protocol_models.rst, `make model`), the RTL of both levels, both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, and a first `signoff run` on each level in every mode and corner (runs/011, runs/012).
 
-Open:
+**RTL freeze** is declared at 95568d1, the last commit that changed rtl/. Both levels have been through GDS and `signoff run` on that RTL, and none of their misses called for an RTL change: each is physical (routing, repair on the final wires, the top's supply grid) or a setting of the sign-off configuration. Any later RTL change needs a reason from a report, a review or a failing test.
 
-- The partition's sign-off misses (run 011), each a row of signoff/pending: setup on the window's clock-gate enables, whose nets detailed routing lengthened; hold at one bank's data inputs; the banks' `A_BIST_EN` slew, whose net the flow's mode holds constant; bank `A_DOUT` capacitance; 24 antenna nets; and the route stage's 16 markers (spacing beside non-default clock nets, 3 shorts). The ECO stage's repair closed setup and hold in the flow (+0.165 ns, +0.080 ns), but its route stops with DRT-1010 on rerouted tie nets at the banks' tie-off pins, so `ROUTE_ECO=1` is off by default and this pass kept the routed database.
-- The top. Its detailed route on the partition's clock-tree abstract (whose LEF is identical to the routed view's) stood at 990 markers after 11 passes at this revision, with the route stage capped at 14 passes. Its final database, GDS, views and `signoff run` follow when it ends, and so do the checks that need it: flat timing, cross-level skew, the top's electromigration, TopMetal2 spacing, taps, and the top's scan and reset simulations. The top of this pass was run stage by stage outside make, on the abstract; `make` builds it on the routed views.
-- The partition's utilization is 55.99%, just under 56%. The outline that 56% gives from this pass's cell area is the present one (runs/011).
-- The top's flat skew: the partitions' registers were clocked 0.33 to 0.36 ns after the top's own at the tree (estimate), over the 300 ps bar.
-- RTL freeze is not declared: the top has not reached sign-off.
+Open, each with its figure in signoff/pending:
+
+- The partition (runs/011, re-run in run 012 on the same database with the same figures): setup -1.342 ns on the window's clock-gate enables, whose nets detailed routing lengthened; hold -0.043 ns at one bank's data inputs; the banks' `A_BIST_EN` slew, whose net the flow's mode holds constant; bank `A_DOUT` capacitance; 24 antenna nets; the route stage's 16 markers (spacing beside non-default clock nets, 3 shorts); utilization 55.99% against 56%; 22 clock-trunk misses at the markers.
+- The ECO stage. The cause of its DRT-1010 stop is found and removed (runs/012): extraction in the same session rewrote the wires' encoding, which the router misread. Its repair on the partition then routed to 3 markers, and sign-off read setup -0.515 ns, one hold path, 6 slew pins, one capacitance pin and one antenna net, but 235 clock nets with the non-default rule were left open while the router reported no marker there. The form that routes those nets again from their guides had reached 134 markers after 12 of its 14 passes when this revision was written, and is not yet judged, so `ROUTE_ECO=1` stays off by default.
+- The top (run 012): the route stage stopped after ten passes with 1,797 markers (497 shorts, 93 LVS shorts; DRC still running at this revision); setup -1.283 ns in func and -1.003 ns in bist on the partition's views; 70 pins over the slew limit (the branch buffers' inputs up to 9.99 ns), 22 over the capacitance limit and the APB clock root's fanout of 16; 70 antenna nets; IR drop 3.94% on VDD and 5.06% on VSS against 1%, with the supply fed at the ten edge taps only, and electromigration far over the bar beside the north-centre VSS tap. LVS cannot count the partitions as clean until the partition signs off. The top was run stage by stage outside make in this pass (the stages before routing on the partition's clock-tree abstract, whose LEF is identical to the routed view's, and the route at 11 threads); `make` builds it on the routed views.
+- Flat timing fails inside the partitions (the same paths as the partition's own sign-off); the cross-level clock arrival now passes (+0.123 ns against 300 ps).
+- `make signoff` has not run end to end from a clean checkout. Its steps ran one by one in runs/011 and runs/012.
 
 Known weaknesses:
 
@@ -48,8 +52,11 @@ Known weaknesses:
 - The top's own logic is 16,898 cells after synthesis, above the plan's 13,000, mostly in the fence table.
 - The electromigration check reads the LEF's via limits per cut, as the sign-off command does.
 - Counter saturation at 32 bits is not tested.
-- The route stage's antenna repair works on global routes, and detailed routing then breaks the rule on 24 nets of the partition. Only the ECO stage's repair, which does not yet route, works on the final wires.
-- Any detailed route on a routed database makes the router check the whole design again: the marker-only ECO found 1,865 markers after its first pass where the route stage had left 16, and took about as long as the route stage's first passes.
+- The route stage's antenna repair works on global routes, and detailed routing then breaks the rule on 24 nets of the partition and 70 of the top. Only the ECO stage's repair, which is not yet on by default, works on the final wires.
+- Any detailed route on a routed database makes the router check the whole design again: the marker-only ECO found 1,865 markers after its first pass where the route stage had left 16, and an ECO takes about as long as the route stage's first passes.
+- This OpenROAD's detailed router misreads routed wires after an extraction in the same session (DRT-1010), and in an ECO it rewrote routed clock nets with a non-default rule into pieces while reporting no marker there. The flow works round both (extraction in its own session; those nets routed again), and only sign-off's routing, parasitics and LVS checks showed the second.
+- The top's detailed route spends most of each later pass on a few tiles in the band's centre, so more threads did not shorten it (3 h 33 min for ten passes at 11 threads).
+- The TopMetal2 spacing check passes because no TopMetal2 shape of the top is wider than 5 um: the rule it checks does not yet apply to the present grid.
 
 ## Tools
 
@@ -105,7 +112,13 @@ runs/runs.csv holds one row per run (stage reached, WNS, TNS, hold, overflow, DR
 | 011-first-full-pass | 0fa39a3 | lpm_level | final, flow | -0.774 | -7.57 | -0.019 | | 16 markers | 348,358 |
 | 011-first-full-pass | 0fa39a3 | lpm_level | `signoff run --record`, FAIL | -1.342 | | -0.043 | | 2 DRC, 3 LVS shorts | 348,358 |
 | 011-first-full-pass | 8ff6a41 | lpm_level | `signoff run`, OPEN | -1.342 | | -0.043 | | 2 DRC, 3 LVS shorts | 348,358 |
-| 011-first-full-pass | 642c7f5 route stage | lpm_top | detailed route, eleventh pass (running) | | | | | 990 markers | |
+| 011-first-full-pass | 642c7f5 route stage | lpm_top | detailed route, eleventh pass (stopped with the session) | | | | | 990 markers | |
+| 012-eco-and-top | b17dda7 | lpm_level | ECO, first form: repair and 14 passes | -0.129 | -0.31 | -0.185 | | 3 markers | |
+| 012-eco-and-top | b17dda7 | lpm_level | `signoff run` on the first form, FAIL (235 clock nets open) | -0.515 | | -0.131 | | 365 DRC | 351,540 |
+| 012-eco-and-top | 49be680 | lpm_level | `signoff run --record` on run 011's final database, OPEN | -1.342 | | -0.043 | | 2 DRC, 3 LVS shorts | 348,358 |
+| 012-eco-and-top | b17dda7 | lpm_top | detailed route, 10 passes | | | | | 1,797 markers | |
+| 012-eco-and-top | b17dda7 | lpm_top | final, flow | -0.657 | -52.34 | +0.082 | | 1,797 markers | |
+| 012-eco-and-top | 49be680 | lpm_top | `signoff run --record`, FAIL (drc still running) | -1.283 | | met | | 497 shorts | |
 
 Areas are standard-cell areas. Slack is at the slow corner with 5% derates and 0.25 ns uncertainty; hold is at the fast corner.
 
