@@ -102,14 +102,19 @@ def segment_width(wires, net, layer, a, b):
 
 
 def via_cuts(vias, net, cut, a, b):
-    """Cuts of the nearest via on the cut layer under either node, within 2 um."""
+    """Cuts of the via on the cut layer that lies nearest the rectangle spanned by the two nodes,
+    within 2 um of it. The solver can place a via's two nodes apart on their own layers (on the
+    top's ring crossings, 3.6 um from the via and on either side of it), and the via then lies
+    between them."""
+    low = (min(a[0], b[0]), min(a[1], b[1]))
+    high = (max(a[0], b[0]), max(a[1], b[1]))
+    centre = ((low[0] + high[0]) / 2, (low[1] + high[1]) / 2)
+    reach = 2.0 + max(high[0] - low[0], high[1] - low[1]) / 2
     best = None
-    for point in (a, b):
-        for box, cuts in vias[net, cut].near(*point, 2.0):
-            if inside(box, *point, 2.0):
-                distance = max(box[0] - point[0], point[0] - box[2], box[1] - point[1], point[1] - box[3], 0.0)
-                if best is None or distance < best[0]:
-                    best = (distance, cuts)
+    for box, cuts in vias[net, cut].near(*centre, reach):
+        distance = max(box[0] - high[0], low[0] - box[2], box[1] - high[1], low[1] - box[3], 0.0)
+        if distance <= 2.0 and (best is None or distance < best[0]):
+            best = (distance, cuts)
     return best[1] if best else None
 
 
@@ -247,7 +252,17 @@ def self_test(lef):
         vss = header + "TopMetal2,10,12,TopMetal2,20,12,1e-6\n"
         return {"VDD": vdd, "VSS": vss}
 
+    def apart(via_amps, far=False):
+        # the via's nodes 3 um from it on their own layers, on either side, or both 7 um east of it
+        shift = 10.0 if far else 0.0
+        vdd = header + f"TopMetal1,{50 + shift:g},-1,TopMetal2,{47 + shift:g},2,{via_amps:.6e}\n"
+        vss = header + "TopMetal2,10,12,TopMetal2,20,12,1e-6\n"
+        return {"VDD": vdd, "VSS": vss}
+
     cases = [("strap and via at 90% of the derated limit", case(0.9 * strap_limit, 0.9 * via_limit), 0),
+             ("via nodes 3 um either side of the via, at 90%", apart(0.9 * via_limit), 0),
+             ("via nodes 3 um either side of the via, at 110%", apart(1.1 * via_limit), 1),
+             ("via nodes 6.5 um from any via", apart(0.5 * via_limit, True), 1),
              ("strap at 110%", case(1.1 * strap_limit, 0.5 * via_limit), 1),
              ("via at 110%", case(0.5 * strap_limit, 1.1 * via_limit), 1),
              ("a resistor on no supply wire", case(0.5 * strap_limit, 0.5 * via_limit, True), 1),

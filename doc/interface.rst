@@ -294,7 +294,7 @@ A dropped scrub is harmless: the next lookup that reads the word corrects it aga
 Fences
 ------
 
-The fence table holds for each of the 256 subtrees a fence bit and the current 2-bit version. A fence request (subtree, version) from a partition sets the fence bit only when the version equals the current version. A request that arrives in the cycle of a commit to the same subtree is compared with the version being written, so the commit wins: the new version is current and its fence bit is clear after that cycle, unless the request carries the new version. Up to four requests arrive in one cycle, one from each partition, and all take effect in that cycle, on the same or different subtrees. A partition's fence request reaches the fence table at most 4 cycles after its lookup read the node, so every request from a lookup that read the old tree arrives within the commit hold. With versions counted modulo 4, a later request could otherwise match a later version. ``CNT_FENCES`` counts each fence bit that changes from clear to set. The fence bits and ``ROOT_ERROR`` flags are readable over APB, so that software can find the subtrees to rebuild.
+The fence table holds for each of the 256 subtrees a fence bit and the current 2-bit version. A fence request (subtree, version) from a partition sets the fence bit only when the version equals the current version. Up to four requests arrive in one cycle, one from each partition. The table registers them, reads each subtree's current version in the next cycle, and acts on all of them together in the cycle after that, on the same or different subtrees. A request that the table acts on in the cycle of a commit to the same subtree is compared with the version being written, so the commit wins: the new version is current and its fence bit is clear after that cycle, unless the request carries the new version. A commit in the cycle between also counts, since the version read then is the one it writes. A partition's fence request reaches the fence table at most 4 cycles after its lookup read the node, and the table acts on it 2 cycles later, so every request from a lookup that read the old tree takes effect within the commit hold. With versions counted modulo 4, a later request could otherwise match a later version. ``CNT_FENCES`` counts each fence bit that changes from clear to set. The fence bits and ``ROOT_ERROR`` flags are readable over APB, so that software can find the subtrees to rebuild.
 
 Ordering window
 ---------------

@@ -243,7 +243,7 @@ These results are rules of the specification. Each is also a bench case (see Cou
 #. At the root, the root write cancels the root scrub of the lookups in R2 and R3 and the root scrub entry. The version check (a root scrub of another version than the fence table's is dropped) does not replace this, because a root write that keeps the version (a root rewrite in place) leaves the version unchanged. The pipeline model checks the cancel rule without the version check, and it holds on its own. The version check may stay as a second guard.
 #. The commit waits for every queued next-hop write. In the pipeline the commit's own bubble performs one queued write before any new lookup reads the table, so one or two waiting writes are always safe in the model. From three (more in the design, where more bubbles are in flight) a new lookup reads an entry that is not yet written. The rule is kept because the host may queue any number.
 #. A fence request in the commit cycle is compared with the version being written, and the commit's clear must not lose to an earlier set in the same cycle. A root write that keeps the version clears the fence bit, and a request carrying that version in the same cycle or later sets it again, because the tree it reports on is still live. The first formulation of the fence check in the message model failed on exactly this case, and the rule above was taken as the intended behaviour, consistent with "Sancerre-LPM interface", Fences.
-#. A fence request must reach the fence table before the hold ends. The message model counts a lookup as finished only when its request is in the table. Otherwise, with versions mod 4, a request delayed past four commits could match a later version. The pipeline model takes the request into the table at the end of the cycle in which the lookup leaves level 5, which is 2 cycles before its next-hop read and well inside the hold.
+#. A fence request must reach the fence table before the hold ends. The message model counts a lookup as finished only when its request is in the table. Otherwise, with versions mod 4, a request delayed past four commits could match a later version. The pipeline model takes the request into the table at the end of the cycle in which the lookup leaves level 5, which is 2 cycles before its next-hop read and well inside the hold. The RTL's fence table registers a request twice and acts on it 2 cycles after it arrives from the partition, one cycle later than before its second request register was added to shorten its timing path. The model keeps the earlier step and was not run again for this change: that the extra cycles are harmless is argued, not checked. They keep the request inside the 32-cycle hold, the table compares with the version current when it acts (or being written by a commit then), and the testbench accepts either result for a lookup while a fence is in flight, up to the fenced lookup's result.
 #. The hold protects old lookups from writes to the arrays and next-hop entries that the commit freed. Bubbles keep their order in the pipeline, so every bubble that carries a write after the commit is behind every old lookup. The danger comes from slots that old lookups free without a bubble (a lookup that reads another bank, or whose walk ended) and from bubbles inserted before the commit. The pipeline model passes with a hold of 15 cycles and fails with 14, where a next-hop write for the next rebuild takes a bubble ahead of the commit's and overwrites an entry that older lookups still read. The 32-cycle hold of the specification therefore has a margin of 17 cycles. The 15-cycle result comes from a copy of the model with ``PLANTED`` set to ``HOLD_TOO_SHORT`` and ``SHORT_HOLD`` set to 1 (1,513,069 states, no error).
 #. Scrubs need no hold. A scrub from an old lookup to a freed array is dropped or cancelled by the next rebuild's write in every order the models allow, by the window and cancel rules above.
 

@@ -152,7 +152,7 @@ A lookup that corrects a single error writes the corrected codeword back to the 
 Fences
 ~~~~~~
 
-The fence table holds, in flip-flops, a fence bit and the current version for each of the 256 subtrees, and one ``ROOT_ERROR`` flag per subtree. An uncorrectable node word or a version mismatch ends the walk with the subtree's default index, and the partition sends a fence request (subtree, version of the walk) from its P4 register. The table sets the fence bit only when the request's version is current, so a request from a lookup on a tree that has since been replaced is ignored. A request in the cycle of a commit to the same subtree is compared with the version being written, so the commit wins. Up to four requests and one commit take effect in one cycle. A fenced subtree's lookups take its default route at the root stage until the walker commits a new version of it.
+The fence table holds, in flip-flops, a fence bit and the current version for each of the 256 subtrees, and one ``ROOT_ERROR`` flag per subtree. An uncorrectable node word or a version mismatch ends the walk with the subtree's default index, and the partition sends a fence request (subtree, version of the walk) from its P4 register. The table sets the fence bit only when the request's version is current, so a request from a lookup on a tree that has since been replaced is ignored. A request in the cycle of a commit to the same subtree (the cycle in which the table acts on it, two cycles after it arrives) is compared with the version being written, so the commit wins. Up to four requests and one commit take effect in one cycle. A fenced subtree's lookups take its default route at the root stage until the walker commits a new version of it.
 
 An uncorrectable root word gives no default route. The lookup then returns the entry at ``DEFAULT_NEXTHOP`` and sets the subtree's ``ROOT_ERROR`` flag. Software finds the subtrees to rebuild in the ``FENCE0`` to ``FENCE7`` and ``ROOT_ERROR0`` to ``ROOT_ERROR7`` registers, and a commit to the subtree clears both.
 

@@ -46,6 +46,37 @@ module fence_table (
     end
   end
 
+  // Second request stage: each subtree's version is read here, with a commit of this cycle
+  // applied, so that the register holds the version that the table holds in the next cycle. The
+  // 256-way read and the compare then fall in separate cycles (the sign-off's setup report had
+  // them in one, 0.543 ns short at the slow corner on run 013); the table acts on a request one cycle later,
+  // and a commit still wins over a request that it meets in either stage.
+  logic [3:0]      req2_valid;
+  logic [3:0][7:0] req2_subtree;
+  logic [3:0][1:0] req2_version;
+  logic [3:0][1:0] req2_current;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req2_valid <= '0;
+      req2_subtree <= '0;
+      req2_version <= '0;
+      req2_current <= '0;
+    end else begin
+      req2_valid <= req_valid & {4{~clear}};
+      req2_subtree <= req_subtree;
+      req2_version <= req_version;
+      for (int k = 0; k < 4; k++) begin
+        if (clear)
+          req2_current[k] <= '0;
+        else if (commit_valid && commit_subtree == req_subtree[k])
+          req2_current[k] <= commit_version;
+        else
+          req2_current[k] <= version[req_subtree[k]];
+      end
+    end
+  end
+
   // each request is compared with its subtree's current version, or with the version a commit writes now
   logic [3:0] match;
   logic [3:0] counted;
@@ -55,14 +86,14 @@ module fence_table (
       logic       hits_commit;
       logic [1:0] current;
       logic       duplicate;
-      hits_commit = commit_valid && commit_subtree == req_subtree[k];
-      current = hits_commit ? commit_version : version[req_subtree[k]];
-      match[k] = req_valid[k] && req_version[k] == current;
+      hits_commit = commit_valid && commit_subtree == req2_subtree[k];
+      current = hits_commit ? commit_version : req2_current[k];
+      match[k] = req2_valid[k] && req2_version[k] == current;
       duplicate = 1'b0;
       for (int j = 0; j < 4; j++)
-        if (j < k && match[j] && req_subtree[j] == req_subtree[k])
+        if (j < k && match[j] && req2_subtree[j] == req2_subtree[k])
           duplicate = 1'b1;
-      counted[k] = match[k] && !duplicate && (!fence[req_subtree[k]] || hits_commit);
+      counted[k] = match[k] && !duplicate && (!fence[req2_subtree[k]] || hits_commit);
     end
   end
 
@@ -74,7 +105,7 @@ module fence_table (
       commit_hit[i] = commit_valid && commit_subtree == 8'(i);
       set_fence[i] = 1'b0;
       for (int k = 0; k < 4; k++)
-        if (match[k] && req_subtree[k] == 8'(i))
+        if (match[k] && req2_subtree[k] == 8'(i))
           set_fence[i] = 1'b1;
     end
   end

@@ -391,3 +391,37 @@ proc share_tie_cells {lib_port max_loads} {
   }
   return $created
 }
+
+# Sign-off times the slow corner on 1.12 times the extracted capacitance and the fast corner on
+# 0.88 times: the capacitance unit of its corner SPEFs (run 013), the kit flow's maximum and
+# minimum RC. The flow reads its own extraction in the same way, so that its routed slack and the
+# views' arcs answer to sign-off's.
+set spef_cap_unit {slow 1.12 typ 1 fast 0.88}
+
+# a copy of a nominal SPEF with one corner's capacitance unit; returns the copy's path
+proc corner_spef {nominal corner path} {
+  global spef_cap_unit
+  set unit [dict get $spef_cap_unit $corner]
+  set stream [open $nominal r]
+  set text [read $stream]
+  close $stream
+  set line "*C_UNIT 1 PF\n"
+  set at [string first $line $text]
+  if {$at < 0 || $at > 4000} {
+    error "$nominal has no '*C_UNIT 1 PF' line in its header"
+  }
+  set text [string replace $text $at [expr {$at + [string length $line] - 1}] "*C_UNIT $unit PF\n"]
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+  return $path
+}
+
+# a nominal SPEF read at each of the flow's corners with that corner's capacitance unit
+proc read_corner_spefs {nominal} {
+  global corners
+  foreach corner $corners {
+    set path [file rootname $nominal]_$corner.spef
+    read_spef -corner $corner [corner_spef $nominal $corner $path]
+  }
+}

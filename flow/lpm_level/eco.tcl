@@ -22,9 +22,7 @@ if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
   set ::env(DESIGN) $design
   exec openroad -no_init -no_splash -exit -threads $threads $flow_dir/extract_routed.tcl \
     > $build_dir/logs/extract_routed.log 2>@1
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/reports/routed.spef
-  }
+  read_corner_spefs $build_dir/reports/routed.spef
   report_stage routed
 
   # Repair on the extracted wires. Detailed routing lengthened some nets well past their global
@@ -44,9 +42,7 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/reports/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/reports/final.spef
-}
+read_corner_spefs $build_dir/reports/final.spef
 report_stage final
 report_clock_skew -digits 3
 report_bank_skew $build_dir/reports/final_bank_skew.rpt

@@ -27,20 +27,26 @@ detailed_placement
 global_connect
 
 # Metal2 and Metal3 carry most pin access, so they keep the most room, which shortens detailed
-# routing. Higher cuts overflowed at the column gap.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
+# routing. On run 013's tree, adjustments of 0.3 and 0.2 left Metal2 and Metal3 at 51% and 62% of
+# their global capacity and Metal4 and Metal5 at 16% and 31%, and the router's last 40 markers
+# stayed on Metal2; 0.4 and 0.3 move a tenth of that demand up with no overflow (1% more wire).
+# 0.65 and 0.5, with 0.15 above, congested the clock nets, and higher cuts overflowed at the
+# column gap.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$max_layer 0.1
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
 # repair at global route, routed again in place
-# Hold has a 0.1 ns margin: sign-off read 24 ps less hold than the flow on run 011's routes.
+# Margins: on run 013, global route read -0.021 ns after repair and sign-off -0.176 ns on the same
+# paths, and hold fell from 0.097 ns here to -0.035 ns at sign-off, so setup has a 0.3 ns margin
+# and hold 0.15 ns.
 global_route -start_incremental
 repair_design_margins
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 40
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -hold -hold_margin 0.15 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -9,8 +9,9 @@ set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 
 # Antennas, then fill without decap ahead of detailed routing. Repair works on the global routes,
 # which detailed routing lengthens: with a 10% margin 24 nets still broke the rule routed, at a
-# ratio up to 285 against 200 (run 011), so the margin is 30%.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# ratio up to 285 against 200 (run 011), and with 30% 16 nets, up to 256.6 (run 013), so the
+# margin is 50%.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_placement -verbose
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -82,8 +82,11 @@ report_stage cts_tree
 report_clock_skew -digits 3
 report_partition_balance $partitions $insertion $build_dir/reports/cts_tree_balance.rpt
 
-# setup, then hold at both corners
-set cts_setup_margin_ns 0.1
+# setup, then hold at both corners. On run 013 setup stood at +0.069 ns after this repair with
+# a 0.1 ns margin and at -0.855 ns at global route, where repair stopped at -0.334 ns on the fence
+# table's version lookups; the placement's wire estimate reads about 0.9 ns short there, so the
+# margin is 0.6 ns while cells can still move.
+set cts_setup_margin_ns 0.6
 set hold_margin_ns 0.05
 repair_timing -setup -setup_margin $cts_setup_margin_ns -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 40

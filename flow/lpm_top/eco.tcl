@@ -26,8 +26,6 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/reports/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/reports/final.spef
-}
+read_corner_spefs $build_dir/reports/final.spef
 report_stage final
 report_clock_skew -digits 3

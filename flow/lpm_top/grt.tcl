@@ -108,10 +108,12 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 estimate_parasitics -global_routing
 report_stage global_route
 
-# repair at global route, routed again in place
+# repair at global route, routed again in place. The setup margin is 0.3 ns: sign-off read
+# -0.543 ns where the flow's final report read -0.055 ns (run 013), before the flow read its
+# extraction with sign-off's capacitance (see corner_spef).
 global_route -start_incremental
 repair_design_margins
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
@@ -122,7 +124,7 @@ report_stage global_route_repaired
 # centre, so repair runs once more on the new routes.
 global_route -start_incremental
 repair_design_margins
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
@@ -130,8 +132,9 @@ estimate_parasitics -global_routing
 report_stage global_route_repaired_again
 
 # Antennas by the technology's rules, on the global routes. Detailed routing lengthens them, and
-# with a 10% margin 70 nets still broke the rule routed (run 012), so the margin is 30%.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# with a 10% margin 70 nets still broke the rule routed (run 012), and with 30% 103 nets, up to a
+# ratio of 309.4 (run 013), so the margin is 50%.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_placement -verbose
 global_connect
 

@@ -17,9 +17,13 @@ file mkdir $views_dir
 # parasitics from the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/${design}_$corner.spef
+# The view's SPEF carries the corner's capacitance unit, as sign-off reads it (see corner_spef).
+set nominal_spef $build_dir/reports/views_nominal_$corner.spef
+file mkdir [file dirname $nominal_spef]
+write_spef $nominal_spef
 # extraction alone does not annotate the timer: the written file is read back
-read_spef $views_dir/${design}_$corner.spef
+read_spef [corner_spef $nominal_spef $corner $views_dir/${design}_$corner.spef]
+file delete $nominal_spef
 
 # The clock ports get no driving cell in this copy, since write_timing_model would count it into
 # every arc.
