@@ -1,7 +1,7 @@
 Sancerre-LPM integration notes
 ==============================
 
-Sancerre-LPM is delivered as one hardened block, ``lpm_top``, of 3.42 x 1.86 mm in IHP SG13G2 (current floorplan, fixed at RTL freeze). It takes one IPv4 lookup per cycle at 115 MHz from the packet parser on its west edge and returns the next-hop entry on its east edge 30 cycles later. The host writes the routing image into it over a 64-bit stream on its north edge, and software controls it over APB. The block is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. Its ports, word formats and registers are specified in "Sancerre-LPM interface", and its design in "Sancerre-LPM specification".
+Sancerre-LPM is delivered as one hardened block, ``lpm_top``, of 3.42 x 1.86 mm in IHP SG13G2 (current floorplan, fixed at RTL freeze). It takes one IPv4 lookup per cycle at 115 MHz from the packet parser on its west edge and returns the next-hop entry on its east edge 30 cycles later. The host writes the routing image into it over a 64-bit stream on its north edge, and software controls it over APB. The block is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. The Liberty and SPEF come one per corner (slow, typical, fast). Each corner's SPEF is the same extraction, written with that corner's capacitance unit: 1.12 pF at the slow corner, 1 at the typical one and 0.88 at the fast one. Each Liberty view was written from its own corner's SPEF. Its ports, word formats and registers are specified in "Sancerre-LPM interface", and its design in "Sancerre-LPM specification".
 
 Clocks
 ------

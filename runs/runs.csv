@@ -46,3 +46,10 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 013-wire-estimates-and-grid,9cac783,lpm_top,detailed_route_10_passes,,,,,383,
 013-wire-estimates-and-grid,9cac783,lpm_top,final,-0.055,-0.11,0.037,,383,397810
 013-wire-estimates-and-grid,9cac783,lpm_top,signoff_only_without_drc,-0.543,,0.047,,29,397810
+014-fence-stage-and-corner-rc,f7be3a8,lpm_level,global_route,0.054,0,0.106,0,,373151
+014-fence-stage-and-corner-rc,f7be3a8,lpm_level,detailed_route_14_passes,,,,,1,
+014-fence-stage-and-corner-rc,f7be3a8,lpm_level,final,-0.279,-0.28,0.011,,1,373277
+014-fence-stage-and-corner-rc,f7be3a8,lpm_level,signoff_only_without_drc,-0.279,,0.011,,0,373277
+014-fence-stage-and-corner-rc,f7be3a8 flow a3825b1 RTL,lpm_top,global_route_trial_run013_partition_old_fence,-0.242,-6.76,0.051,0,,400817
+014-fence-stage-and-corner-rc,f7be3a8,lpm_top,global_route_trial_run013_partition,0.318,0,0.093,0,,397775
+014-fence-stage-and-corner-rc,f7be3a8,lpm_top,global_route,0.315,0,0.063,0,,398299

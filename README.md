@@ -2,11 +2,11 @@
 
 Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router, in IHP SG13G2 at 115 MHz. It accepts one lookup per cycle (32-bit destination, 16-bit tag) and returns the 32-bit next-hop entry 30 cycles later. The hardened top level `lpm_top` holds the root table, the next-hop table, the fence table, the image walker, the APB registers and the March C- memory BIST controller, and four placements of one hardened trie-level partition `lpm_level` (`u_level2` to `u_level5`), each with four 512x64 SEC-DED node banks. There are 18 SRAM macros in all.
 
-![lpm_level, final database of run 013](runs/lpm_level-final.png)
+![lpm_level, final database of run 014](runs/lpm_level-final.png)
 
-![lpm_top, final database of run 013](runs/lpm_top-final.png)
+![lpm_top, final database of run 014](runs/lpm_top-final.png)
 
-The design is **not signed off**. Both levels have been taken from RTL through detailed routing to GDS and hand-off views, and `signoff run` has run on each in every mode and corner (runs 012 and 013). The partition of run 013, built through make with wire estimates fitted to its extraction, gives setup -0.176 ns, hold -0.035 ns, 2 slew pins, 16 antenna nets and the route stage's 40 markers, each on the pending list. The top of run 013 (new supply grid, fitted estimates, lower placement density) was built through make on that partition and routed to 383 markers. `signoff run --only` with every layout check but drc gives setup -0.543 ns on the fence table's version lookups, 18 slew pins on the BIST enable nets, 103 antenna nets and 29 LVS shorts, while IR drop (0.46%), hold, capacitance, fanout and the output budgets now pass. The top's DRC is not known: on run 012's top the drc check ended in an error after 4 h 35 min, when the kernel stopped its largest deck out of memory at 16 GB while other runs shared the machine, and it has not run on run 013's top. RTL freeze is declared at 95568d1 (below). The first picture shows the partition's final database: four node banks, the logic band between them, and the column gap without rows that carries the control pins up from the south edge. The second shows the top: the four partitions, and the band between them that holds the top's own logic and its two SRAMs.
+The design is **not signed off**. Both levels have been taken from RTL through detailed routing to GDS and hand-off views, and `signoff run` has run on each in every mode and corner. Run 013's top had the first full `signoff run` whose drc completed (5 h 9 min): SIGNOFF FAIL, with 23 checks passed, drc and lvs failed, and routing, antenna, slack, electrical and levels open. Its drc markers are router markers, Metal1 pin shapes inside the kit's SRAM cells within the partitions, and the top's supply pins off the 5 nm grid. Run 014, the latest pass, added a second request register to the fence table, made the flow read sign-off's corner capacitance, and took both levels through routing again (runs/014). On `signoff run --only` with every check but drc, the partition gives setup -0.279 ns on one path, 4 slew pins and 20 antenna nets, with hold, routing, LVS and IR clean. The top gives setup -0.024 ns on one path, hold +0.092 ns, no slew pin, 71 antenna nets, and 1,062 router markers at the partitions' pin fields with 19 LVS shorts. RTL freeze was declared at 95568d1; one later change has its reason below. The first picture shows the partition's final database: four node banks, the logic band between them, and the column gap without rows that carries the control pins up from the south edge. The second shows the top: the four partitions, and the band between them that holds the top's own logic and its two SRAMs.
 
 ## Targets
 
@@ -14,50 +14,51 @@ Each measured figure names the run and the commit that made it. Figures before d
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | sign-off WNS -0.176 ns in func (9 endpoints) and -0.154 ns in bist (-0.021 ns at global route, estimate) | run 013, 1dbcfab |
-| core clock, top | 8.695 ns | sign-off WNS -0.543 ns in func and bist (226 endpoints), on the partition's views, with `signoff run --only` (-0.334 ns at global route, estimate); flat timing not run on this top | run 013, 9cac783 |
-| hold at the fast corner | no violation | partition -0.035 ns at sign-off (4 endpoints); top +0.047 ns on the partition's views | run 013, 1dbcfab and 9cac783 |
+| core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | sign-off WNS -0.279 ns in func and bist (1 endpoint, bank 2 read data to `out_best[3]`), the flow's final report the same (+0.054 ns at global route, estimate) | run 014, f7be3a8 |
+| core clock, top | 8.695 ns | sign-off WNS -0.024 ns in func and bist (1 endpoint), on the partition's views, with `signoff run --only` (+0.315 ns at global route, estimate); run 013 read -0.543 ns in its full `signoff run` | run 014, f7be3a8 |
+| hold at the fast corner | no violation | partition +0.011 ns, top +0.092 ns on the partition's views, at sign-off | run 014, f7be3a8 |
 | partition latency, `in_` to `out_` | at most 6 cycles | 5 (`bench_latency_cycles`) | `signoff run signoff/lpm_level.toml --only bench`, c012c7c |
 | throughput, no rebuild | 1000 lookups per kcycle | 1000 (`bench_lookups_per_kcycle`) | `signoff run signoff/lpm_top.toml --only bench`, 95568d1 |
 | throughput during a rebuild | at least 875 lookups per kcycle | 981 (`bench_rebuild_lookups_per_kcycle`) | as above |
-| partition utilization | 56% on the routed database | 57.33% (356,747 um2 of cells in 622,220 um2, outline 1650.24 x 740.88 um, `make check-util-lpm_level`) | run 013, 1dbcfab |
+| partition utilization | 56% on the routed database | 59.99% (373,277 um2 of cells in 622,220 um2, outline 1650.24 x 740.88 um, `make check-util-lpm_level`) | run 014, f7be3a8 |
 | plain top-level channels | at most 40 um | 39.84 um by construction | runs/009, 1232763 |
 | partition size | planned 16,000 cells (locked `cells` 32,000) | 9,980 cells after synthesis with W = 32 | runs/007, d3db1da |
-| top's own size | planned 13,000 cells (locked `cells` 26,000) | 16,898 cells after synthesis | `make synth-lpm_top`, 95568d1 |
-| cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.123 ns (slow) and +0.121 ns (fast), flat on the final netlists and SPEF (`make check-clock-skew`) | run 012, b17dda7 |
-| static IR drop | 0.6% partition, 1.0% top, at peak power | partition passes at sign-off with ideal supplies at its TopMetal1 pins (0.096% in run 011); top 0.46% at worst (5.5 mV) at sign-off on the new grid (3.94% VDD and 5.06% VSS on run 012's grid) | run 013, 1dbcfab and 9cac783 |
-| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 32.3% of the bar; top: worst Metal1 at 38.4% of the bar on the new grid, but the script fails on 11 grid resistors that it matches to no via (888.7% on run 012's grid) (`make check-em-<level>`) | run 013, 1dbcfab and 9cac783 |
-| DRC, LVS, antennas | clean | partition: 6 DRC (M2.a, M2.b), 8 LVS shorts, 16 antenna nets, 40 router markers; top: DRC not known (not run on run 013's top; stopped out of memory on run 012's), 29 LVS shorts, 103 antenna nets, 383 router markers | run 013, 1dbcfab and 9cac783 |
+| top's own size | planned 13,000 cells (locked `cells` 26,000) | 18,271 cells after synthesis (16,898 before the fence table's second request register) | run 014, f7be3a8 |
+| cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.297 ns (slow) and +0.169 ns (fast), flat on the final netlists and SPEF (`make check-clock-skew`) | run 013, f7be3a8's script |
+| static IR drop | 0.6% partition, 1.0% top, at peak power | both pass at sign-off: partition with ideal supplies at its TopMetal1 pins, top on its grid (0.46% at worst on run 013) | runs 013 and 014 |
+| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 30.6% of the bar (run 014); top: worst Metal1 at 38.4% of the bar on run 013's full sign-off currents (`make check-em-<level>`) | f7be3a8's script |
+| DRC, LVS, antennas | clean | run 013's top, full sign-off: 75 metal and spacing DRC markers, 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells, 64 TopMetal2 supply pin shapes off grid, 29 LVS shorts, 103 antenna nets. Run 014: partition LVS and routing clean, 20 antenna nets, drc not run; top 19 LVS shorts, 1,062 router markers, 71 antenna nets, drc not run | runs 013 and 014 |
 | BIST on all 18 macros in the final netlist | passes | passes in the top's gate-level simulation (`+test=bist` and `bist_invert` on the top's final netlist, with the partitions as RTL); the partition's own gate-level simulation passes on its final netlist | run 012, b17dda7 |
 
 ## Status
 
 Closed so far: the specification (doc/spec.rst), the interface manual (doc/interface.rst), the design review table (doc/design_review.rst), the integration notes (doc/integration.rst), the protocol models (doc/protocol_models.rst, `make model`), the RTL of both levels, both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, and a first `signoff run` on each level in every mode and corner (runs/011, runs/012).
 
-**RTL freeze** is declared at 95568d1, the last commit that changed rtl/. Both levels have been through GDS and `signoff run` on that RTL, and none of their misses called for an RTL change: each is physical (routing, repair on the final wires, the top's supply grid) or a setting of the sign-off configuration. Any later RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared at 95568d1. Both levels went through GDS and `signoff run` on that RTL (runs 011 to 013). Any later RTL change needs a reason from a report, a review or a failing test. One change since: f7be3a8 adds a second request register to the fence table, so that its 256-way version read and its compare fall in separate cycles. The reason is the top's sign-off setup report of run 013 (-0.543 ns on that path, which repair at the tree and at global route did not close). A trial at global route went from -0.242 to +0.318 ns, and the benches, coverage and mutants pass on the changed RTL (runs/014). The table now acts on a fence request two cycles after it arrives, one cycle later than before. That this is harmless is argued in the protocol models document; the Murphi pipeline model was not run again for it.
 
 Open, each with its figure in signoff/pending:
 
-- The partition (runs/013): setup -0.176 ns on the window's clock-gate enables, whose drivers sit about 600 um from the gates; hold -0.035 ns at one bank's data inputs; 2 slew pins on the same enables at 2.546 ns against 2.507 ns; 16 antenna nets; the route stage's 40 markers (Metal2 shorts and spacing beside the window's clock nets and the bank mux), with 6 DRC errors and 8 LVS shorts at them; 21 clock-trunk misses at the markers. Run 011's setup miss came from the flow's wire estimates, whose Metal5 capacitance was half of what the design extracts; the estimates are now fitted to the extraction.
+- The partition (runs/014, `signoff run --only` with every check but drc): setup -0.279 ns on one path, bank 2's read data to `out_best[3]`, through weak cells that drive long nets; 4 slew pins on two window clock-gate enables, up to 2.585 ns against 2.507 ns; 20 antenna nets, up to a ratio of 743.7. Hold, routing, LVS, IR and the own checks pass. drc has not run on this partition: it was stopped to leave memory for the top's drc. These last misses need the repair on the routed wires (below). The flow's final report now reads sign-off's corner capacitance and gives the same slack as sign-off.
 - The ECO stage. The cause of its DRT-1010 stop is found and removed (runs/012): extraction in the same session rewrote the wires' encoding, which the router misread. Its repair on the partition then routed to 3 markers, and sign-off read setup -0.515 ns, one hold path, 6 slew pins, one capacitance pin and one antenna net, but 235 clock nets with the non-default rule were left open while the router reported no marker there. The form that routes those nets again from their guides had reached 134 markers after 12 of its 14 passes when this revision was written, and is not yet judged, so `ROUTE_ECO=1` stays off by default.
-- The top (run 013, with `signoff run --only` and every layout check but drc): setup -0.543 ns on the fence table's version lookups (226 endpoints); 18 pins over the slew limit on the BIST enable nets (the top SRAMs' `A_BIST_EN` at 5.95 ns against 1 ns), whose registers the flow's mode holds constant and its repair does not free at the top; 103 antenna nets; the route stage's 383 markers, beside the partitions' pins, with 153 shorts in the trace and 29 LVS shorts; 9 clock-trunk misses; the electromigration script's 11 unmatched ring-crossing vias. LVS cannot count the partitions as clean until the partition signs off. DRC, the record and flat timing have not run on this top, and a full `signoff run` of it must run alone, since its DRC needs over 16 GB.
-- Flat timing failed inside run 011's partitions on run 012's top and has not run on run 013's; the cross-level clock arrival passed on run 012 (+0.123 ns against 300 ps) and has not run on run 013.
-- `make signoff` has not run end to end from a clean checkout; it takes longer than one working session. The partition of run 013 ran through make from synthesis to views, and a dry run (`make -n signoff`) in a clean clone lists every stage of both levels, the two `signoff run`s and the own checks.
+- The top (runs/014, `signoff run --only` with every check but drc and the function checks): setup -0.024 ns on one path, the fence table's new version read; 71 antenna nets; the route stage's 1,062 markers at the partitions' control-pin fields (383 in run 013), with 440 shorts in the trace and 19 LVS shorts; LVS cannot count the partitions as clean until the partition signs off. Run 013's top had its full `signoff run` (SIGNOFF FAIL, drc 5 h 9 min). Its drc found router markers, 16,384 Metal1 pin shapes off the 5 nm grid inside the kit's SRAM cells within the partitions (each level black-boxes only its own SRAMs), and 64 supply pin shapes off grid, since the top's supply pins are centred on positions such as 343.088 um. drc has not run on run 014 at either level.
+- Flat timing on run 013's top and partition: 4 of 6 mode and corner runs failed (setup -0.543 ns on the fence lookups, hold -0.035 ns inside run 013's partitions). The cross-level clock arrival passed (+0.297 ns against 300 ps). Neither has run on run 014's pair, nor has the top's clock-trunk width check.
+- `make signoff` has not run end to end from a clean checkout; it takes longer than one working session. The partition of run 014 ran through make from global route to views; the top of run 014 ran the flow's scripts stage by stage in make's order, since this pass's flow edits change the partition's stamps.
 
 Known weaknesses:
 
 - Mutants that survive the benches, although both levels pass the mutant bars. In the partition: the read-data capture enable (1, 93), the reset of the window's write-valid flop (21) and the functional `A_MEN` hold around `bist_en` (97, 105, 108). At the top: a state bit of the APB bridge after a failed transfer (8) and the partitions' BIST enables (93, 106). For each, no behaviour at the ports that the specification defines was found to differ; the `A_MEN` rule around `A_BIST_EN` is checked by assertions only, which mutant runs leave out. This reasoning is argued, not proved.
 - The top's global routing needed 23 extra iterations, and its congestion iterations detoured one net to 0.848 pF (runs/009).
 - The top's tree clocks the SRAMs about 1.3 ns before the top's registers, which favours the read path and costs the address and write path.
-- The top's own logic is 16,898 cells after synthesis, above the plan's 13,000, mostly in the fence table.
+- The top's own logic is 18,271 cells after synthesis (16,898 before the fence table's second request register), above the plan's 13,000, mostly in the fence table.
 - The electromigration check reads the LEF's via limits per cut, as the sign-off command does.
 - Counter saturation at 32 bits is not tested.
-- The route stage's antenna repair works on global routes, and detailed routing then breaks the rule on 16 nets of the partition (run 013, with a 30% margin) and 70 of the top (run 012). Only the ECO stage's repair, which is not yet on by default, works on the final wires.
+- The route stage's antenna repair works on global routes, and detailed routing then breaks the rule on 20 nets of the partition (run 014, with a 50% margin; 16 at 30% in run 013) and 103 of the top (run 013). Only the ECO stage's repair, which is not yet on by default, works on the final wires.
 - Any detailed route on a routed database makes the router check the whole design again: the marker-only ECO found 1,865 markers after its first pass where the route stage had left 16, and an ECO takes about as long as the route stage's first passes.
 - This OpenROAD's detailed router misreads routed wires after an extraction in the same session (DRT-1010), and in an ECO it rewrote routed clock nets with a non-default rule into pieces while reporting no marker there. The flow works round both (extraction in its own session; those nets routed again), and only sign-off's routing, parasitics and LVS checks showed the second.
 - The top's detailed route of run 012 spent most of each later pass on a few tiles in the band's centre (3 h 33 min for ten passes at 11 threads). At the lower placement density of run 013 it took 1 h 42 min at 8 threads, and its markers moved to the partitions' pin edges.
 - The platform's wire estimates undercount Metal5 by half and give TopMetal1 nothing; the flow's own fitted figures (flow/fit_rc.py) replace them, fitted on one pass of each level with a median error of 12%.
-- The electromigration script matches a grid resistor to a via within 2 um. On the new top grid the solver puts some nodes of the ring-crossing vias 3 um away, so 11 resistors matched nothing in the grid analysis of run 013 (21 on the old grid); the script fails on them, as it must, until that is settled on the new grid's sign-off currents.
+- The electromigration script matches a via resistor to the via that lies within 2 um of the rectangle between its two nodes (f7be3a8). The solver puts the two nodes of the top's ring-crossing vias 3.6 um from the via, on either side of it. The script's self-test has cases for such a via, passing and failing, and for nodes 6.5 um from any via.
+- The flow's corner SPEF copies take the capacitance units (1.12 slow, 0.88 fast) from sign-off's SPEF headers of run 013. If sign-off's corners change, the flow's copies will not follow.
 - The TopMetal2 spacing check passes because no TopMetal2 shape of the top is wider than 5 um: the rule it checks does not yet apply to the present grid.
 
 ## Tools
@@ -132,6 +133,13 @@ runs/runs.csv holds one row per run (stage reached, WNS, TNS, hold, overflow, DR
 | 013-wire-estimates-and-grid | 9cac783 | lpm_top | detailed route, 10 passes | | | | | 383 markers | |
 | 013-wire-estimates-and-grid | 9cac783 | lpm_top | final, flow | -0.055 | -0.11 | +0.037 | | 383 markers | 397,810 |
 | 013-wire-estimates-and-grid | 9cac783 | lpm_top | `signoff run --only`, every layout check but drc | -0.543 | | +0.047 | | 29 LVS shorts | 397,810 |
+| 014-fence-stage-and-corner-rc | f7be3a8 | lpm_level | global route | +0.054 | 0 | +0.106 | 0 | | 373,151 |
+| 014-fence-stage-and-corner-rc | f7be3a8 | lpm_level | detailed route, 14 passes | | | | | 1 marker | |
+| 014-fence-stage-and-corner-rc | f7be3a8 | lpm_level | final, flow (sign-off's corner capacitance) | -0.279 | -0.28 | +0.011 | | 1 marker | 373,277 |
+| 014-fence-stage-and-corner-rc | f7be3a8 | lpm_level | `signoff run --only`, every check but drc, FAIL (three pending rows matched nothing) | -0.279 | | +0.011 | | routing and LVS clean | 373,277 |
+| 014-fence-stage-and-corner-rc | f7be3a8 flow, a3825b1 RTL | lpm_top | global route, trial on run 013's partition, old fence table | -0.242 | -6.76 | +0.051 | 0 | | 400,817 |
+| 014-fence-stage-and-corner-rc | f7be3a8 | lpm_top | global route, trial on run 013's partition | +0.318 | 0 | +0.093 | 0 | | 397,775 |
+| 014-fence-stage-and-corner-rc | f7be3a8 | lpm_top | global route, on run 014's partition | +0.315 | 0 | +0.063 | 0 | | 398,299 |
 
 Areas are standard-cell areas. Slack is at the slow corner with 5% derates and 0.25 ns uncertainty; hold is at the fast corner.
 
