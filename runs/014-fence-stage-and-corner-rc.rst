@@ -205,8 +205,15 @@ FAIL, 17 passed. Setup -0.024 ns on one endpoint, the new register's 256-way ver
 (``u_fence.req_subtree[2]_reg`` to ``u_fence.req2_current[1]_reg``); hold +0.092 ns; no slew,
 capacitance or fanout pin over (the BIST enables are repaired); IR passes; RTL equivalence passes;
 71 antenna nets; the router's 1,062 markers with 440 shorts in the trace; 19 LVS shorts, and LVS
-cannot count the partition as clean until it signs off. Own checks on this top and partition:
-see the pending list.
+cannot count the partition as clean until it signs off.
+
+Own checks on run 014's top and partition (``make phys-checks`` with the partition's sign-off
+folder): flat timing fails 2 of 6 runs, setup -0.252 ns at the slow corner in func and bist on
+the partition's own path inside each placement, with hold passing in every run; cross-level clock
+arrival +0.276 ns (slow) and +0.153 ns (fast) against 300 ps, PASS; electromigration PASS at both
+levels (worst Metal1 at 30.6% and 25.7% of the bar); TopMetal2 spacing and taps PASS; the top's
+clock-trunk width check finds 16 misses, the APB clock beside ``apb_psel`` at its west-edge pin
+and the core clock's root net beside a scan lockup latch's output.
 
 Run 013's top, full sign-off
 ----------------------------

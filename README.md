@@ -24,9 +24,9 @@ Each measured figure names the run and the commit that made it. Figures before d
 | plain top-level channels | at most 40 um | 39.84 um by construction | runs/009, 1232763 |
 | partition size | planned 16,000 cells (locked `cells` 32,000) | 9,980 cells after synthesis with W = 32 | runs/007, d3db1da |
 | top's own size | planned 13,000 cells (locked `cells` 26,000) | 18,271 cells after synthesis (16,898 before the fence table's second request register) | run 014, f7be3a8 |
-| cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.297 ns (slow) and +0.169 ns (fast), flat on the final netlists and SPEF (`make check-clock-skew`) | run 013, f7be3a8's script |
+| cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.276 ns (slow) and +0.153 ns (fast), flat on the final netlists and SPEF (`make check-clock-skew`) | run 014, f7be3a8 |
 | static IR drop | 0.6% partition, 1.0% top, at peak power | both pass at sign-off: partition with ideal supplies at its TopMetal1 pins, top on its grid (0.46% at worst on run 013) | runs 013 and 014 |
-| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 30.6% of the bar (run 014); top: worst Metal1 at 38.4% of the bar on run 013's full sign-off currents (`make check-em-<level>`) | f7be3a8's script |
+| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 30.6% of the bar; top: worst Metal1 at 25.7% of the bar (`make check-em-<level>` on sign-off's current files) | run 014, f7be3a8 |
 | DRC, LVS, antennas | clean | run 013's top, full sign-off: 75 metal and spacing DRC markers, 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells, 64 TopMetal2 supply pin shapes off grid, 29 LVS shorts, 103 antenna nets. Run 014: partition LVS and routing clean, 20 antenna nets, drc not run; top 19 LVS shorts, 1,062 router markers, 71 antenna nets, drc not run | runs 013 and 014 |
 | BIST on all 18 macros in the final netlist | passes | passes in the top's gate-level simulation (`+test=bist` and `bist_invert` on the top's final netlist, with the partitions as RTL); the partition's own gate-level simulation passes on its final netlist | run 012, b17dda7 |
 
@@ -41,7 +41,7 @@ Open, each with its figure in signoff/pending:
 - The partition (runs/014, `signoff run --only` with every check but drc): setup -0.279 ns on one path, bank 2's read data to `out_best[3]`, through weak cells that drive long nets; 4 slew pins on two window clock-gate enables, up to 2.585 ns against 2.507 ns; 20 antenna nets, up to a ratio of 743.7. Hold, routing, LVS, IR and the own checks pass. drc has not run on this partition: it was stopped to leave memory for the top's drc. These last misses need the repair on the routed wires (below). The flow's final report now reads sign-off's corner capacitance and gives the same slack as sign-off.
 - The ECO stage. The cause of its DRT-1010 stop is found and removed (runs/012): extraction in the same session rewrote the wires' encoding, which the router misread. Its repair on the partition then routed to 3 markers, and sign-off read setup -0.515 ns, one hold path, 6 slew pins, one capacitance pin and one antenna net, but 235 clock nets with the non-default rule were left open while the router reported no marker there. The form that routes those nets again from their guides had reached 134 markers after 12 of its 14 passes when this revision was written, and is not yet judged, so `ROUTE_ECO=1` stays off by default.
 - The top (runs/014, `signoff run --only` with every check but drc and the function checks): setup -0.024 ns on one path, the fence table's new version read; 71 antenna nets; the route stage's 1,062 markers at the partitions' control-pin fields (383 in run 013), with 440 shorts in the trace and 19 LVS shorts; LVS cannot count the partitions as clean until the partition signs off. Run 013's top had its full `signoff run` (SIGNOFF FAIL, drc 5 h 9 min). Its drc found router markers, 16,384 Metal1 pin shapes off the 5 nm grid inside the kit's SRAM cells within the partitions (each level black-boxes only its own SRAMs), and 64 supply pin shapes off grid, since the top's supply pins are centred on positions such as 343.088 um. drc has not run on run 014 at either level.
-- Flat timing on run 013's top and partition: 4 of 6 mode and corner runs failed (setup -0.543 ns on the fence lookups, hold -0.035 ns inside run 013's partitions). The cross-level clock arrival passed (+0.297 ns against 300 ps). Neither has run on run 014's pair, nor has the top's clock-trunk width check.
+- Flat timing: on run 014's top and partition 2 of 6 mode and corner runs fail, on setup at the slow corner (-0.252 ns, the partition's own path inside each placement); hold passes in every run. On run 013's pair 4 of 6 failed. The cross-level clock arrival passes on both (+0.276 ns on run 014 against 300 ps). The top's clock-trunk width check finds 16 misses on run 014, where the APB clock and the core clock's root net pass 0.12 to 0.22 um from neighbours.
 - `make signoff` has not run end to end from a clean checkout; it takes longer than one working session. The partition of run 014 ran through make from global route to views; the top of run 014 ran the flow's scripts stage by stage in make's order, since this pass's flow edits change the partition's stamps.
 
 Known weaknesses:
