@@ -23,11 +23,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
+# wall time of every stage, appended to build/stage_times.csv
 define openroad_stage
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(2)"
-	@$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(1)/$(2).tcl \
-	  > build/$(1)/logs/$(2).log 2>&1 || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
+	@start=$$(date +%s); \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(1)/$(2).tcl \
+	  > build/$(1)/logs/$(2).log 2>&1 || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(1),$(2),$$(date -u +%FT%TZ),$$(( $$(date +%s) - start )),$(THREADS)" >> build/stage_times.csv
 endef
 
 define level_rules
@@ -203,16 +206,29 @@ include mk/lpm_top.mk
 # Sign-off from the committed files: each level to GDS and views, the command on each, then the
 # project's own checks. Every step runs, each verdict is printed, and the target fails if any
 # step does.
-.PHONY: signoff signoff-lpm_level signoff-lpm_top
+.PHONY: signoff signoff-lpm_level signoff-lpm_top signoff-flows
+LEVEL_SIGNOFF_JOBS ?= 6
+
+define signoff_run
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$(1).toml -j $(2) > build/signoff-$(1).log 2>&1; \
+	status=$$?; tail -n 1 build/signoff-$(1).log; \
+	echo "$(1),signoff,$$(date -u +%FT%TZ),$$(( $$(date +%s) - start )),$(2)" >> build/stage_times.csv; \
+	exit $$status
+endef
+
 signoff-lpm_level: views-lpm_level
-	$(SIGNOFF) run signoff/lpm_level.toml -j $(THREADS) > build/signoff-lpm_level.log 2>&1; \
-	  status=$$?; tail -n 1 build/signoff-lpm_level.log; exit $$status
+	$(call signoff_run,lpm_level,$(LEVEL_SIGNOFF_JOBS))
 
 signoff-lpm_top: views-lpm_top
-	$(SIGNOFF) run signoff/lpm_top.toml -j $(THREADS) > build/signoff-lpm_top.log 2>&1; \
-	  status=$$?; tail -n 1 build/signoff-lpm_top.log; exit $$status
+	$(call signoff_run,lpm_top,$(THREADS))
 
-SIGNOFF_STEPS := signoff-lpm_level signoff-lpm_top sim-checks phys-checks
+# The partition's sign-off runs beside the top's flow, both in one make so that the partition's
+# stages are built once; with THREADS=8 the two take 14 cores.
+signoff-flows:
+	@$(MAKE) --no-print-directory -j 2 --keep-going signoff-lpm_level views-lpm_top
+
+SIGNOFF_STEPS := signoff-flows signoff-lpm_top sim-checks phys-checks
 signoff:
 	@failed=""; \
 	for target in $(SIGNOFF_STEPS); do \

@@ -161,6 +161,99 @@ if {$side_misses == 0} {
   pass "every signal pin on its planned edge, at the band or the channel"
 }
 
+# Control-pin field and clock pins: pins of the field on each vertical layer at least two tracks
+# apart, so that a free track lies beside each, and no other pin within 2 um of a clock pin on
+# its edge
+if {$level eq "lpm_level"} {
+  set field_edge south
+  set clock_pins {clk}
+} else {
+  set field_edge ""
+  set clock_pins {clk pclk}
+}
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  if {$side in {south north}} {
+    set position [expr {([$box xMin] + [$box xMax]) / 2}]
+  } else {
+    set position [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lappend edge_pins [list [$bterm getName] $side [$layer getName] $position [$layer getPitch]]
+}
+if {$field_edge ne ""} {
+  set field_misses 0
+  set field_count 0
+  foreach layer_name {Metal2 Metal4} {
+    set positions {}
+    foreach pin $edge_pins {
+      lassign $pin name side pin_layer position pitch
+      if {$side eq $field_edge && $pin_layer eq $layer_name} {
+        lappend positions [list $position $name $pitch]
+      }
+    }
+    set positions [lsort -integer -index 0 $positions]
+    incr field_count [llength $positions]
+    for {set i 1} {$i < [llength $positions]} {incr i} {
+      lassign [lindex $positions [expr {$i - 1}]] left left_name pitch
+      lassign [lindex $positions $i] right right_name
+      if {$right - $left < 2 * $pitch} {
+        incr field_misses
+        if {$field_misses <= 10} {
+          miss [format "field pins %s and %s on %s are %.2f um apart, under two tracks" $left_name $right_name \
+            $layer_name [um [expr {$right - $left}]]]
+        }
+      }
+    }
+    if {[llength $positions]} {
+      set span [um [expr {[lindex $positions end 0] - [lindex $positions 0 0]}]]
+      puts [format "field on %s: %d pins over %.1f um, %.2f pins per um" $layer_name [llength $positions] $span \
+        [expr {$span > 0 ? [llength $positions] / $span : 0}]]
+    }
+  }
+  if {$field_misses == 0} {
+    pass "$field_count control-pin field pins at least two tracks apart on each layer"
+  }
+}
+set clear_misses 0
+foreach clock $clock_pins {
+  set found ""
+  foreach pin $edge_pins {
+    if {[lindex $pin 0] eq $clock} {
+      set found $pin
+    }
+  }
+  if {$found eq ""} {
+    miss "clock pin $clock not found"
+    incr clear_misses
+    continue
+  }
+  lassign $found clock_name clock_side clock_layer clock_position
+  foreach pin $edge_pins {
+    lassign $pin name side pin_layer position
+    if {$name ne $clock && $side eq $clock_side && abs($position - $clock_position) < round(1.99 * $dbu)} {
+      miss [format "pin %s is %.2f um from clock pin %s" $name [um [expr {abs($position - $clock_position)}]] $clock]
+      incr clear_misses
+    }
+  }
+}
+if {$clear_misses == 0} {
+  pass "clock pins [join $clock_pins {, }] with 2 um clear on their edges"
+}
+
 # keep-outs: no standard cell under a macro or within the flow's keep-out around it
 set halo_x [expr {round($keepout_x * $dbu) - 1}]
 set halo_y [expr {round($keepout_y * $dbu) - 1}]
@@ -217,9 +310,9 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 set figure [format "utilization %.1f%% (%.0f um2 of cells in %.0f um2)" $utilization $cell_area $free_area]
 
 # The target holds for the routed block. Before the tree, the placed area is scaled by the growth
-# that the tree, port buffers and hold repair gave from placement to global route (12.0%), and
-# the estimate may fall one point short.
-set growth 1.120
+# that the tree, port buffers, repair and antenna diodes gave from placement to the routed
+# database in run 014 (312,213 to 373,277 um2, 19.6%), and the estimate may fall one point short.
+set growth 1.196
 set tolerance 1.0
 set tree_built 0
 foreach inst [$block getInsts] {

@@ -18,7 +18,7 @@ define phys_check
 endef
 
 .PHONY: check-flat-timing check-clock-skew check-util-lpm_level check-em-lpm_level check-em-lpm_top \
-  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps phys-checks
+  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units phys-checks
 
 # setup and hold read flat, every mode at both corners
 check-flat-timing:
@@ -80,9 +80,13 @@ check-tm2-spacing:
 check-taps:
 	$(call phys_check,taps,ODB=build/lpm_top/final.odb CONFIG=signoff/lpm_top.toml $(CHECK_OPENROAD) check/taps.tcl)
 
+# the flow's corner capacitance units against sign-off's corner SPEFs at both levels
+check-spef-units:
+	$(call phys_check,spef-units,$(CHECK_PYTHON) check/spef_units.py $(LEVEL_OUT)/parasitics $(TOP_OUT)/parasitics)
+
 # every check runs, and the target fails if one does
 PHYS_CHECKS := check-flat-timing check-clock-skew check-util-lpm_level check-em-lpm_level check-em-lpm_top \
-  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps
+  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units
 phys-checks:
 	@failed=""; \
 	for target in $(PHYS_CHECKS); do \
@@ -108,7 +112,7 @@ define phys_expect
 endef
 
 .PHONY: phys-checks-self-test selftest-flat selftest-util selftest-em selftest-clock-width selftest-tm2 \
-  selftest-taps
+  selftest-taps selftest-spef-units
 
 $(PHYS_SELFTEST)/out/%/parasitics/slow_1p08V_125C.spef: FORCE
 	@mkdir -p $(PHYS_SELFTEST)
@@ -164,4 +168,14 @@ selftest-taps:
 	$(call phys_expect,fail,taps-no-grid,ODB=build/lpm_top/floorplan.odb CONFIG=$(PHYS_SELFTEST)/taps.toml \
 	  $(CHECK_OPENROAD) check/taps.tcl)
 
-phys-checks-self-test: selftest-util selftest-em selftest-clock-width selftest-tm2 selftest-taps selftest-flat
+# a table whose slow unit differs from sign-off's, and a folder without SPEFs
+selftest-spef-units:
+	@mkdir -p $(PHYS_SELFTEST)
+	@sed 's/slow 1.12/slow 1.00/' flow/lib/procs.tcl > $(PHYS_SELFTEST)/procs_changed.tcl
+	$(call phys_expect,pass,spef-units,$(CHECK_PYTHON) check/spef_units.py $(LEVEL_OUT)/parasitics)
+	$(call phys_expect,fail,spef-units-changed,$(CHECK_PYTHON) check/spef_units.py \
+	  --table $(PHYS_SELFTEST)/procs_changed.tcl $(LEVEL_OUT)/parasitics)
+	$(call phys_expect,fail,spef-units-missing,$(CHECK_PYTHON) check/spef_units.py $(PHYS_SELFTEST)/none)
+
+phys-checks-self-test: selftest-util selftest-em selftest-clock-width selftest-tm2 selftest-taps selftest-flat \
+  selftest-spef-units

@@ -9,6 +9,13 @@ gds = "build/lpm_level/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's extra rules are left out, as the command's release bar leaves them out of a design of
+# over 10,000 cells; both levels are over it. On the top they took most of a 5 h drc run and
+# about 40 GB. They run once on each level's final database, alone on the machine, and their
+# markers are recorded with the release.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_level/func.sdc"]

@@ -13,8 +13,8 @@ gds = "build/lpm_top/final.gds"
 [power]
 from_ns = "rebuild_start_ns"
 to_ns = "rebuild_end_ns"
-sources.VDD = [["TopMetal2", 343.088, 3.120], ["TopMetal2", 1026.544, 3.120], ["TopMetal2", 1710.000, 3.120], ["TopMetal2", 2393.456, 3.120], ["TopMetal2", 3076.912, 3.120], ["TopMetal2", 343.088, 1856.640], ["TopMetal2", 1026.544, 1856.640], ["TopMetal2", 1710.000, 1856.640], ["TopMetal2", 2393.456, 1856.640], ["TopMetal2", 3076.912, 1856.640]]
-sources.VSS = [["TopMetal2", 348.688, 10.120], ["TopMetal2", 1029.344, 10.120], ["TopMetal2", 1710.000, 10.120], ["TopMetal2", 2390.656, 10.120], ["TopMetal2", 3071.312, 10.120], ["TopMetal2", 348.688, 1849.640], ["TopMetal2", 1029.344, 1849.640], ["TopMetal2", 1710.000, 1849.640], ["TopMetal2", 2390.656, 1849.640], ["TopMetal2", 3071.312, 1849.640]]
+sources.VDD = [["TopMetal2", 348.850, 3.120], ["TopMetal2", 1043.820, 3.120], ["TopMetal2", 1738.800, 3.120], ["TopMetal2", 2433.780, 3.120], ["TopMetal2", 3128.750, 3.120], ["TopMetal2", 348.850, 1856.640], ["TopMetal2", 1043.820, 1856.640], ["TopMetal2", 1738.800, 1856.640], ["TopMetal2", 2433.780, 1856.640], ["TopMetal2", 3128.750, 1856.640]]
+sources.VSS = [["TopMetal2", 354.450, 10.120], ["TopMetal2", 1046.620, 10.120], ["TopMetal2", 1738.800, 10.120], ["TopMetal2", 2430.980, 10.120], ["TopMetal2", 3123.150, 10.120], ["TopMetal2", 354.450, 1849.640], ["TopMetal2", 1046.620, 1849.640], ["TopMetal2", 1738.800, 1849.640], ["TopMetal2", 2430.980, 1849.640], ["TopMetal2", 3123.150, 1849.640]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -30,6 +30,13 @@ name = "lpm_level"
 lef = "build/lpm_level/views/lpm_level.lef"
 gds = "build/lpm_level/final.gds"
 lib = { slow = "build/lpm_level/views/lpm_level_slow.lib", typical = "build/lpm_level/views/lpm_level_typ.lib", fast = "build/lpm_level/views/lpm_level_fast.lib" }
+
+# The kit's extra rules are left out, as the command's release bar leaves them out of a design of
+# over 10,000 cells; both levels are over it. On the top they took most of a 5 h drc run and
+# about 40 GB. They run once on each level's final database, alone on the machine, and their
+# markers are recorded with the release.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -393,15 +393,32 @@ proc share_tie_cells {lib_port max_loads} {
 }
 
 # Sign-off times the slow corner on 1.12 times the extracted capacitance and the fast corner on
-# 0.88 times: the capacitance unit of its corner SPEFs (run 013), the kit flow's maximum and
-# minimum RC. The flow reads its own extraction in the same way, so that its routed slack and the
-# views' arcs answer to sign-off's.
+# 0.88 times: the capacitance unit of its corner SPEFs, the kit flow's maximum and minimum RC.
+# The flow reads its own extraction in the same way, so that its routed slack and the views' arcs
+# answer to sign-off's. Where a sign-off run has left its corner SPEFs, their units must agree.
 set spef_cap_unit {slow 1.12 typ 1 fast 0.88}
+
+proc corner_cap_unit {corner} {
+  global spef_cap_unit design
+  set unit [dict get $spef_cap_unit $corner]
+  foreach path [glob -nocomplain build/signoff/$design/parasitics/${corner}_*.spef] {
+    set stream [open $path r]
+    set header [read $stream 4000]
+    close $stream
+    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+PF} $header -> signoff_unit]} {
+      error "$path has no *C_UNIT line in its header"
+    }
+    if {$signoff_unit != $unit} {
+      error "sign-off's $corner SPEF has a capacitance unit of $signoff_unit pF, the flow's table $unit"
+    }
+    puts "$corner capacitance unit $unit pF, as in $path"
+  }
+  return $unit
+}
 
 # a copy of a nominal SPEF with one corner's capacitance unit; returns the copy's path
 proc corner_spef {nominal corner path} {
-  global spef_cap_unit
-  set unit [dict get $spef_cap_unit $corner]
+  set unit [corner_cap_unit $corner]
   set stream [open $nominal r]
   set text [read $stream]
   close $stream

@@ -4,11 +4,12 @@ open_stage $build_dir/scan.odb
 # ABC's buffers go, repair sizes the nets again after placement
 remove_buffers
 
-# die: two bank columns with a 60 um gap, and a logic band between the bank rows
+# die: two bank columns with a 100 um gap, and a logic band between the bank rows. The gap
+# holds the control-pin field (see below) and 5 um slivers lie outside the banks.
 set bank_width 784.48
 set bank_height 191.34
-set column_gap 60.0
-set die_width [expr {3438 * $site_width}]
+set column_gap 100.0
+set die_width [expr {3498 * $site_width}]
 # Height gives the specification's 56% utilization on the routed cell area, with the tree, ties
 # and repair buffers counted.
 set die_height [expr {196 * $row_height}]
@@ -60,14 +61,21 @@ set pin_high [expr {$band_high - 20}]
 set_io_pin_constraint -region left:$pin_low-$pin_high -pin_names [port_names in_*]
 set_io_pin_constraint -region right:$pin_low-$pin_high -pin_names [port_names out_*]
 
-# everything else at the south end of the column gap
+# Everything else sits at the south end of the column gap: 140 pins on Metal2 and Metal4, each
+# on every second track, so that a free track lies beside every pin for the top's access vias.
+# The 90 um field offers 93 such places on each layer. The clock pin sits at the field's centre
+# on Metal4 with 2 um clear on each side, where no other pin is placed.
 set south_low [expr {$gap_low + 5}]
 set south_high [expr {$gap_high - 5}]
 set south_pins {}
-foreach pattern {clk rst_n level_id* wr_* fence_* stat_* bist_* scan_*} {
+foreach pattern {rst_n level_id* wr_* fence_* stat_* bist_* scan_*} {
   lappend south_pins {*}[port_names $pattern]
 }
+set clock_x [on_grid [expr {($south_low + $south_high) / 2}] $site_width]
+set clock_clear 2.0
+place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0] -pin_size {0.20 0.80} -force_to_die_boundary
 set_io_pin_constraint -region bottom:$south_low-$south_high -pin_names $south_pins
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks \
+  -exclude bottom:[expr {$clock_x - $clock_clear}]-[expr {$clock_x + $clock_clear}]
 
 write_db $build_dir/floorplan.odb

@@ -18,7 +18,9 @@ set estimate_layer_rc {{Metal5 6.84051E-04 1.814E-04}}
 # the registered BIST enable, constant in func, drives the four banks' A_BIST_EN
 set repair_free_pins {{bist_en_q_reg/Q 0}}
 
-# supply straps on TopMetal1
+# Supply straps on TopMetal1. The offset keeps the die width less twice the offset at 1623.04 um
+# modulo the pitch, as on the first 1650.24 um outline, so that the top's mirrored rows keep
+# each partition pin 2.36 um beside a pin of the other net, as its grid expects.
 set strap_width 4.0
 set strap_pitch 75.6
-set strap_offset 13.6
+set strap_offset 28.0

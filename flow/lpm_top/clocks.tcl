@@ -162,7 +162,7 @@ proc hang_partition_clocks {partitions root_name insertion} {
 }
 
 # A point one row out from the edge of a block nearest one of its pins, in database units
-proc beside_pin {iterm step} {
+proc beside_pin {iterm step {field_steps 1}} {
   set box [$iterm getBBox]
   set edge_box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -172,8 +172,8 @@ proc beside_pin {iterm step} {
   switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
     0 {set x [expr {[$edge_box xMin] - 2 * $step}]}
     1 {set x [expr {[$edge_box xMax] + $step}]}
-    2 {set y [expr {[$edge_box yMin] - 2 * $step}]}
-    3 {set y [expr {[$edge_box yMax] + $step}]}
+    2 {set y [expr {[$edge_box yMin] - ($field_steps + 1) * $step}]}
+    3 {set y [expr {[$edge_box yMax] + $field_steps * $step}]}
   }
   return [list $x $y]
 }

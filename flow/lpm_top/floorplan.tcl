@@ -69,21 +69,61 @@ foreach {low high} [list [$die yMin] [expr {round($band_low * $dbu)}] \
   $blockage setSoft
 }
 
+# Control-pin fields: no cell in the band within five rows of a partition's south-field pins,
+# and 10 um beyond them on each side, so that the top's wires reach those pins on straight
+# tracks. The branch buffers and diodes of the global-route stage stand beyond this strip.
+set field_depth [expr {5 * $row_height}]
+set field_margin 10.0
+foreach partition $partitions {
+  set inst [$block findInst $partition]
+  set box [$inst getBBox]
+  set facing_band [expr {[$box yMin] >= round($band_high * $dbu) - 1 ? "south" : "north"}]
+  set x0 ""
+  set x1 ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {($facing_band eq "south" && [$pin_box yMin] == [$box yMin]) ||
+        ($facing_band eq "north" && [$pin_box yMax] == [$box yMax])} {
+      set x0 [expr {$x0 eq "" ? [$pin_box xMin] : min($x0, [$pin_box xMin])}]
+      set x1 [expr {$x1 eq "" ? [$pin_box xMax] : max($x1, [$pin_box xMax])}]
+    }
+  }
+  if {$x0 eq ""} {
+    error "$partition has no pin on the edge that faces the band"
+  }
+  set x0 [expr {$x0 - round($field_margin * $dbu)}]
+  set x1 [expr {$x1 + round($field_margin * $dbu)}]
+  if {$facing_band eq "south"} {
+    set y1 [$box yMin]
+    set y0 [expr {$y1 - round($field_depth * $dbu)}]
+  } else {
+    set y0 [$box yMax]
+    set y1 [expr {$y0 + round($field_depth * $dbu)}]
+  }
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  puts [format "control-pin field of %s: x %.2f to %.2f um, no cells from y %.2f to %.2f um" $partition \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 # lookup and APB west and result east, at band height
 set pin_low [expr {$band_low + 10}]
 set pin_high [expr {$band_high - 10}]
 set west_pins {}
-foreach pattern {lkp_* apb_* pclk presetn} {
+foreach pattern {lkp_* apb_* presetn} {
   lappend west_pins {*}[port_names $pattern]
 }
 set_io_pin_constraint -region left:$pin_low-$pin_high -pin_names $west_pins
 set_io_pin_constraint -region right:$pin_low-$pin_high -pin_names [port_names res_*]
 
-# host stream, clock and reset north, test ports south, both at the centre channel
+# host stream and reset north, test ports south, both at the centre channel
 set channel_low [expr {$west_x + $partition_width + 2}]
 set channel_high [expr {$east_x - 2}]
 set north_pins {}
-foreach pattern {host_* clk rst_n} {
+foreach pattern {host_* rst_n} {
   lappend north_pins {*}[port_names $pattern]
 }
 set_io_pin_constraint -region top:$channel_low-$channel_high -pin_names $north_pins
@@ -92,6 +132,18 @@ foreach pattern {scan_* test_mode} {
   lappend south_pins {*}[port_names $pattern]
 }
 set_io_pin_constraint -region bottom:$channel_low-$channel_high -pin_names $south_pins
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+# The clock pins stand apart, with 2 um clear on each side, so that each trunk leaves its pin at
+# twice the minimum spacing: the core clock at the middle of the centre channel's north end,
+# the APB clock at the middle of the band's west edge.
+set clock_clear 2.0
+set clk_x [on_grid [expr {($channel_low + $channel_high) / 2}] $site_width]
+set pclk_y [on_grid [expr {($band_low + $band_high) / 2}] $row_height]
+place_pin -pin_name clk -layer Metal4 -location [list $clk_x $die_height] -pin_size {0.40 0.80} \
+  -force_to_die_boundary
+place_pin -pin_name pclk -layer Metal3 -location [list 0 $pclk_y] -pin_size {0.80 0.40} -force_to_die_boundary
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
+  -exclude top:[expr {$clk_x - $clock_clear}]-[expr {$clk_x + $clock_clear}] \
+  -exclude left:[expr {$pclk_y - $clock_clear}]-[expr {$pclk_y + $clock_clear}]
 
 write_db $build_dir/floorplan.odb

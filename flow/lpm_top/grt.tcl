@@ -9,9 +9,11 @@ set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 # Buses that reach several partitions get a driver beside each partition's pins, so that every
 # branch leaves the band straight into its partition. One net along the partitions' edges would
 # run in the edge's routing cells, which the partitions fill. Constant pins get a tie cell each.
+# Beside a control-pin field they stand beyond the floorplan's five clear rows.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set step [expr {round($row_height * $dbu)}]
+set field_steps 6
 set branch_buffers 0
 set branch_ties 0
 foreach net [$block getNets] {
@@ -37,7 +39,7 @@ foreach net [$block getNets] {
     }
   }
   foreach iterm $partition_pins {
-    lassign [beside_pin $iterm $step] x y
+    lassign [beside_pin $iterm $step $field_steps] x y
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[llength $tie]} {
       set placed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie 0]] branch_tie_[incr branch_ties]]
@@ -75,7 +77,7 @@ foreach partition [instances_of lpm_level] {
       continue
     }
     if {[$iterm isInputSignal]} {
-      lassign [beside_pin $iterm $step] x y
+      lassign [beside_pin $iterm $step $field_steps] x y
       set inst [odb::dbInst_create $block $diode partition_diode_[incr input_diodes]]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED

@@ -144,7 +144,9 @@ foreach net_name {VDD VSS} {
   foreach side [list [lindex $sides 0] [lindex $sides end]] edge {south north} {
     lassign $side y0 y1 x0 x1
     for {set tap 0} {$tap < 5} {incr tap} {
-      set centre [expr {$x0 + ($x1 - $x0) * (2 * $tap + 1) / 10}]
+      # on a 10 nm grid, so that both edges of the pin lie on the 5 nm manufacturing grid
+      set grid [expr {round(0.01 * $dbu)}]
+      set centre [expr {round(($x0 + ($x1 - $x0) * (2 * $tap + 1) / 10.0) / $grid) * $grid}]
       set half [expr {round($tap_length * 500)}]
       set bterm [odb::dbBTerm_create $net ${net_name}_${edge}_$tap]
       $bterm setSigType [$net getSigType]
