@@ -19,6 +19,7 @@ const
   HOLD_TOO_SHORT: 4;
   ROOT_SCRUB_CANCEL_MISSES_R2: 5;
   FENCE_SET_WINS_OVER_COMMIT: 6;
+  FENCE_READ_MISSES_COMMIT: 7;
 
   -- a hold of 14 cycles in the full pipeline
   SHORT_HOLD: 0;
@@ -76,6 +77,13 @@ type
     stale: boolean;
   end;
 
+  -- fence request in F1 or F2, with the version that F1 read
+  fence_request_t: record
+    valid: boolean;
+    version: version_t;
+    current: version_t;
+  end;
+
   nexthop_entry_t: record
     tag: version_t;
     content: boolean;
@@ -113,6 +121,7 @@ var
   fence: boolean;
   fence_version: version_t;
   fence_reason: boolean;
+  f1, f2: fence_request_t;
 
   -- level 5
   p0, p1, p2, p3, p4: slot_t;
@@ -125,6 +134,12 @@ var
   rb, n1: slot_t;
   n1_write: nexthop_write_t;
   nexthop: array [array_t] of nexthop_entry_t;
+
+procedure clear_fence_request(var r: fence_request_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
 
 function next_version(v: version_t): version_t;
 begin
@@ -198,6 +213,11 @@ begin
   root.version := earlier(root.version);
   if root_scrub.valid then root_scrub.word.version := earlier(root_scrub.word.version); end;
   fence_version := earlier(fence_version);
+  if f1.valid then f1.version := earlier(f1.version); end;
+  if f2.valid then
+    f2.version := earlier(f2.version);
+    f2.current := earlier(f2.current);
+  end;
   rotate_entry(p1_write);
   for i: entry_index_t do
     rotate_entry(window[i]);
@@ -240,7 +260,8 @@ begin
        | (p0.valid & p0.version != fence_version) | (p1.valid & p1.version != fence_version)
        | (p2.valid & p2.version != fence_version) | (p3.valid & p3.version != fence_version)
        | (p4.valid & p4.version != fence_version) | (rb.valid & rb.version != fence_version)
-       | (n1.valid & n1.version != fence_version);
+       | (n1.valid & n1.version != fence_version)
+       | (f1.valid & f1.version != fence_version) | (f2.valid & f2.version != fence_version);
 end;
 
 function write_waiting(): boolean;
@@ -319,6 +340,8 @@ begin
   fence := false;
   fence_version := 0;
   fence_reason := false;
+  clear_fence_request(f1);
+  clear_fence_request(f2);
 
   clear_entry(p1_write);
   for i: entry_index_t do
@@ -377,6 +400,8 @@ ruleset op: host_op_t; root_single: boolean; node_error: 0..2; other_bank: boole
     next_p1_write: entry_t;
     next_n1_write: nexthop_write_t;
     next_root_scrub: root_scrub_t;
+    next_f1, next_f2: fence_request_t;
+    fence_match: boolean;
     next_scrub: entry_t;
     next_bus: entry_t;
     next_hold: hold_t;
@@ -408,7 +433,34 @@ ruleset op: host_op_t; root_single: boolean; node_error: 0..2; other_bank: boole
       nexthop[n1_write.index] := n1_write.data;
     end;
 
-    -- fence table: a request in the commit cycle is compared with the version being written
+    -- fence table: the request from P4 is registered in F1 and F2. F1 reads the version with
+    -- this cycle's commit applied, and a commit in the F2 cycle replaces it, so the commit wins
+    clear_fence_request(next_f1);
+    if p4.valid & p4.double then
+      next_f1.valid := true;
+      next_f1.version := p4.version;
+    end;
+
+    clear_fence_request(next_f2);
+    if f1.valid then
+      next_f2.valid := true;
+      next_f2.version := f1.version;
+      if commit_now & PLANTED != FENCE_READ_MISSES_COMMIT then
+        next_f2.current := r1_write.word.version;
+      else
+        next_f2.current := version_now;
+      end;
+    end;
+
+    fence_match := false;
+    if f2.valid then
+      if commit_now & PLANTED != FENCE_SET_WINS_OVER_COMMIT then
+        fence_match := f2.version = r1_write.word.version;
+      else
+        fence_match := f2.version = f2.current;
+      end;
+    end;
+
     if commit_now then
       if r1_write.word.version != fence_version then
         fence_reason := false;
@@ -416,12 +468,8 @@ ruleset op: host_op_t; root_single: boolean; node_error: 0..2; other_bank: boole
       fence_version := r1_write.word.version;
       fence := false;
     end;
-    if p4.valid & p4.double then
-      if PLANTED = FENCE_SET_WINS_OVER_COMMIT & commit_now then
-        if p4.version = version_now then fence := true; end;
-      elsif p4.version = fence_version then
-        fence := true;
-      end;
+    if fence_match then
+      fence := true;
     end;
 
     -- root decode at R3
@@ -676,6 +724,8 @@ ruleset op: host_op_t; root_single: boolean; node_error: 0..2; other_bank: boole
     next_i0.valid := !(write_waiting() & bubble_allowed());
 
     -- edge
+    f2 := next_f2;
+    f1 := next_f1;
     result_slot(n1, rb);
     n1_write := next_n1_write;
     result_slot(rb, p4);

@@ -10,7 +10,7 @@ top=$(cd "$here/../.." && pwd)
 out="$top/build/model"
 models="rebuild_messages pipeline"
 threads="${MODEL_THREADS:-2}"
-limit="${MODEL_TIME_LIMIT:-300}"
+limit="${MODEL_TIME_LIMIT:-600}"
 
 planted_names() {
     sed -n '/^  PLANTED: 0;/,/^$/s/^  \([A-Z0-9_]*\): [1-9][0-9]*;$/\1/p' "$here/$1.m"
