@@ -102,3 +102,38 @@ A second review of the plan worked four further cases. Each was settled in "Sanc
      - high
      - Fixed. BIST waits until a started burst completes, and the host must complete every burst it starts.
      - ``lpm_top_tb +test=bist``
+
+Fence table request register
+----------------------------
+
+The fence table's second request register (after RTL freeze, for the top's setup timing) was reviewed afresh against the statement of work, the interface and specification sections on fences, the protocol models' result on fence timing and the table's RTL. The review compared the new table with the old one behind one more register over 1,000,000 random cycles, with commits at any spacing, colliding subtrees and resets, and found them equal. It worked requests before, in and after a commit, root rewrites that keep the version, four requests in one cycle, versions modulo 4 against the hold, ``clear`` and resets, and APB reads, without a fault. Its four findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - cover
+   * - FR-1
+     - The table reads the version one cycle before it acts, with two bypasses for a commit in either cycle. Without the first, a request for version 1 read while a commit to version 2 is performed would fence the new tree. The pipeline model took the request at the exit of level 5 and did not contain these stages.
+     - medium
+     - Fixed in the pipeline model, whose stages F1 and F2 now stand for the table's two request registers, with F1 reading the version after a commit of its cycle and F2 letting a commit of its cycle win. It passes with 1,816,055 states. Two planted faults, F1 missing the commit and F2 letting the set win, each fail its fence invariant ("Sancerre-LPM protocol models").
+     - ``make model``, planted ``FENCE_READ_MISSES_COMMIT`` and ``FENCE_SET_WINS_OVER_COMMIT``
+   * - FR-2
+     - The interface did not say which later lookups a fence applies to, and the change moved that boundary by one cycle: a lookup accepted 5\ *k* cycles after the one that met the error at level *k* now walks, where it took the default route before. The bench accepts either result there.
+     - medium
+     - Fixed in "Sancerre-LPM interface", Fences: lookups accepted from *c*\ +1 to *c*\ +5\ *k* walk, and those from *c*\ +5\ *k*\ +1 take the default route.
+     - planned: bench cases at *c*\ +5\ *k* and *c*\ +5\ *k*\ +1 for levels 2 and 5
+   * - FR-3
+     - ``CNT_FENCES`` is counted 5 cycles after the lookup meets the node, where the interface said one or two.
+     - low
+     - Fixed in "Sancerre-LPM interface", APB registers and Fences: a fence is counted 2 cycles after the table acts.
+     - ``lpm_top_tb +test=errors`` (counter values, not cycles)
+   * - FR-4
+     - A request for the current version that the table acts on in the cycle of a root rewrite keeping that version is counted, although the fence bit reads set before and after. This predates the change.
+     - low
+     - Documented in "Sancerre-LPM interface", Fences, as intended: the rewrite clears the bit and the request sets it again in the same cycle.
+     - none

@@ -294,7 +294,11 @@ A dropped scrub is harmless: the next lookup that reads the word corrects it aga
 Fences
 ------
 
-The fence table holds for each of the 256 subtrees a fence bit and the current 2-bit version. A fence request (subtree, version) from a partition sets the fence bit only when the version equals the current version. Up to four requests arrive in one cycle, one from each partition. The table registers them, reads each subtree's current version in the next cycle, and acts on all of them together in the cycle after that, on the same or different subtrees. A request that the table acts on in the cycle of a commit to the same subtree is compared with the version being written, so the commit wins: the new version is current and its fence bit is clear after that cycle, unless the request carries the new version. A commit in the cycle between also counts, since the version read then is the one it writes. A partition's fence request reaches the fence table at most 4 cycles after its lookup read the node, and the table acts on it 2 cycles later, so every request from a lookup that read the old tree takes effect within the commit hold. With versions counted modulo 4, a later request could otherwise match a later version. ``CNT_FENCES`` counts each fence bit that changes from clear to set. The fence bits and ``ROOT_ERROR`` flags are readable over APB, so that software can find the subtrees to rebuild.
+The fence table holds for each of the 256 subtrees a fence bit and the current 2-bit version. A fence request (subtree, version) from a partition sets the fence bit only when the version equals the current version. Up to four requests arrive in one cycle, one from each partition. The table registers them, reads each subtree's current version in the next cycle, and acts on all of them together in the cycle after that, on the same or different subtrees. A request that the table acts on in the cycle of a commit to the same subtree is compared with the version being written, so the commit wins: the new version is current and its fence bit is clear after that cycle, unless the request carries the new version. A commit in the cycle between is treated the same way, since the version read then is the one it writes. A partition's fence request reaches the fence table at most 4 cycles after its lookup read the node, and the table acts on it 2 cycles later, so every request from a lookup that read the old tree takes effect within the commit hold. With versions counted modulo 4, a later request could otherwise match a later version.
+
+A lookup accepted in cycle *c* reads its subtree's fence bit at the root in *c*\ +2. If it meets an uncorrectable node or a version mismatch at level *k* (2 to 5), its request reaches the table in *c*\ +5\ *k*, and the fence bit is set at the end of *c*\ +5\ *k*\ +2. Lookups to the same subtree accepted from *c*\ +1 to *c*\ +5\ *k* still walk the tree, and those accepted in *c*\ +5\ *k*\ +1 or later take the subtree's default route.
+
+``CNT_FENCES`` counts each fence bit that changes from clear to set, 2 cycles after the table acts. A request that carries the current version and that the table acts on in the cycle of a root rewrite keeping that version is counted as well, although the bit reads set before and after, because the rewrite clears it and the request sets it again in the same cycle. The fence bits and ``ROOT_ERROR`` flags are readable over APB, so that software can find the subtrees to rebuild.
 
 Ordering window
 ---------------
@@ -415,7 +419,7 @@ Every register lives in the core domain and is reset by ``rst_n``. The APB side 
      - r
      - set when a lookup reads an uncorrectable root word of subtree 32n+i, cleared by a commit to it
 
-The counters are 32 bits wide and saturate at all ones. An event is counted one or two cycles after the lookup meets it, and an event counted in the cycle of ``COUNTERS_CLEAR`` is lost. Each adds up to five events a cycle, one from the root stage and one from each partition (``CNT_FENCES`` up to four). ``COUNTERS_CLEAR`` clears all five counters. While BIST runs, ``CTRL.ENABLE`` reads 0 and writes to it are ignored, and a second ``BIST_START`` is ignored.
+The counters are 32 bits wide and saturate at all ones. An error event is counted one or two cycles after the lookup meets it, and a fence as given under Fences. An event counted in the cycle of ``COUNTERS_CLEAR`` is lost. Each adds up to five events a cycle, one from the root stage and one from each partition (``CNT_FENCES`` up to four). ``COUNTERS_CLEAR`` clears all five counters. While BIST runs, ``CTRL.ENABLE`` reads 0 and writes to it are ignored, and a second ``BIST_START`` is ignored.
 
 Resets
 ------

@@ -84,13 +84,13 @@ A lookup accepted in cycle *c* is held in the stages below in the cycles given.
    * - I0 lookup input register
      - *c* + 1
      - west edge
-   * - R1 root address and write arbitration
+   * - R1 root address and write arbitration, fence bit and version read
      - *c* + 2
      - root table, west end of the band
    * - root SRAM access
      - *c* + 3
      -
-   * - root read-data register, decode, fence and child-valid checks
+   * - root read-data register, decode, checks of the fence bit read in R1 and of child-valid
      - *c* + 4
      - at the root macro's pins
    * - root output register, driving ``u_level2`` ``in_``

@@ -86,7 +86,7 @@ The flow needs the installed tools and the IHP SG13G2 kit in `$PDK_ROOT`. Nothin
 | `make signoff` | every level to GDS and views, `signoff run` on each, then the project's own checks; every step runs and each verdict is printed |
 | `make sim-checks`, `make phys-checks` | the project's own checks: scan shift and four-state reset simulations; flat timing, skew, utilization, electromigration, clock trunk width, TopMetal2 spacing and taps |
 | `make check-lpm_level`, `make check-lpm_top` | the placed design against the floorplan and scan targets |
-| `make model` | both Murphi models, about five minutes, outside CI |
+| `make model` | both Murphi models, about seven minutes, outside CI |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
 
 Build outputs go to build/, which is never committed. A stage runs again when the content of one of its inputs changes. The top's stages read the partition's routed views; `make abstract-lpm_level` writes an abstract from placement for trials before the partition is routed.
