@@ -238,3 +238,4 @@ signoff:
 
 include mk/sim_checks.mk
 include mk/phys_checks.mk
+include mk/handoff.mk

@@ -1,7 +1,135 @@
 Sancerre-LPM integration notes
 ==============================
 
-Sancerre-LPM is delivered as one hardened block, ``lpm_top``, of 3.42 x 1.86 mm in IHP SG13G2 (current floorplan, fixed at RTL freeze). It takes one IPv4 lookup per cycle at 115 MHz from the packet parser on its west edge and returns the next-hop entry on its east edge 30 cycles later. The host writes the routing image into it over a 64-bit stream on its north edge, and software controls it over APB. The block is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. The Liberty and SPEF come one per corner (slow, typical, fast). Each corner's SPEF is the same extraction, written with that corner's capacitance unit: 1.12 pF at the slow corner, 1 at the typical one and 0.88 at the fast one. Each Liberty view was written from its own corner's SPEF. Its ports, word formats and registers are specified in "Sancerre-LPM interface", and its design in "Sancerre-LPM specification".
+Sancerre-LPM is delivered as one hardened block, ``lpm_top``, of 3477.6 x 1859.76 um in IHP SG13G2 in the current floorplan. It takes one IPv4 lookup per cycle at 115 MHz from the packet parser on its west edge and returns the next-hop entry on its east edge 30 cycles later. The host writes the routing image into it over a 64-bit stream on its north edge, and software controls it over APB. The block holds four placements of the hardened trie-level partition ``lpm_level``, whose views are handed over with it. Its ports, word formats and registers are specified in "Sancerre-LPM interface", and its design in "Sancerre-LPM specification".
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from their final databases into ``build/handoff/lpm_top`` and ``build/handoff/lpm_level``. It first builds any view that is missing or whose inputs have changed. It fails if a view is missing or empty or names another design, and if the views were timed against func constraints other than the committed ones. Each folder holds ``manifest.sha256``, which gives the size and SHA-256 of every view, the commit of the checkout and whether its tracked files had local changes. ``sha256sum --strict -c manifest.sha256`` verifies the folder from inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files (``L`` is the level)
+     - corner or mode
+     - use in chip integration
+   * - GDS
+     - ``L.gds``
+     -
+     - layout merged into the chip's stream for DRC and LVS. The top's GDS contains the partitions' and the SRAMs' layouts.
+   * - LEF
+     - ``L.lef``
+     -
+     - abstract for placement and routing: outline, signal pins, supply pins or taps and an obstruction over the whole outline on every layer that the level uses
+   * - Liberty
+     - ``L_slow.lib``, ``L_typ.lib``, ``L_fast.lib``
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C, with the SRAMs' views at -55 C)
+     - timing model for the chip's static timing in mission mode. Each is written in mode ``func`` from its corner's parasitics with the clock tree propagated, so every arc contains the block's clock insertion delay. The views carry no power data.
+   * - netlist
+     - ``L.v``
+     -
+     - final netlist for the chip's LVS, equivalence and gate-level simulation. The top's netlist instantiates ``lpm_level`` four times and the kit's cells and SRAMs, so it needs the partition's netlist and the kit's models beside it.
+   * - SPEF
+     - ``L_slow.spef``, ``L_typ.spef``, ``L_fast.spef``
+     - slow, typical, fast
+     - the level's parasitics, for timing its netlist in place of the Liberty model. The partition's SPEF serves each of its four placements.
+   * - SDC
+     - ``L_func.sdc``, ``L_shift.sdc``, ``L_bist.sdc``
+     - ``func``, ``shift``, ``bist``
+     - the block's own constraints, one file per mode, from which the chip sets its budgets at the block's ports
+   * - manifest
+     - ``manifest.sha256``
+     -
+     - file list with sizes and SHA-256, and the commit
+
+Each corner's SPEF is the same extraction, written with that corner's capacitance unit: 1.12 pF at the slow corner, 1 at the typical one and 0.88 at the fast one. The Liberty views model mode ``func`` only, so the chip times ``shift`` and ``bist`` with the block's netlist, SPEF and SDC. The SDC files set the port delays from the mean clock arrival at the block's port registers, which they take from the sign-off command's helper (``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival``). A tool without that helper must state the same delays from the arrivals given under `Port timing`_.
+
+Outline and pins
+----------------
+
+Both levels are rectangles with every signal pin on the die edge. The figures below are those of the current floorplan as its scripts place them. Run 014, whose views are the latest built, still has the first floorplan: a top of 3420 x 1859.76 um and a partition of 1650.24 x 740.88 um with a 50 um control-pin field and every pin on every track.
+
+.. list-table:: ``lpm_top``, 3477.6 x 1859.76 um
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - place (from the die's lower left corner)
+   * - west
+     - ``lkp_``, ``apb_``, ``presetn``
+     - 132
+     - Metal3
+     - y = 788.68 to 1071.08 um, the central band's height less 10 um at each end
+   * - west
+     - ``pclk``
+     - 1
+     - Metal3
+     - y = 929.88 um, the middle of the band, with 2 um clear on each side
+   * - east
+     - ``res_``
+     - 49
+     - Metal3
+     - y = 788.68 to 1071.08 um
+   * - north
+     - ``host_``, ``rst_n``
+     - 67
+     - Metal2, Metal4
+     - x = 1720.88 to 1756.72 um, the centre channel less 2 um at each side
+   * - north
+     - ``clk``
+     - 1
+     - Metal4
+     - x = 1738.56 um, the middle of the centre channel, with 2 um clear on each side
+   * - south
+     - ``scan_``, ``test_mode``
+     - 20
+     - Metal2, Metal4
+     - x = 1720.88 to 1756.72 um
+   * - north, south
+     - ``VDD_*``, ``VSS_*`` taps
+     - 20
+     - TopMetal2
+     - on the supply ring, see `Power`_
+
+.. list-table:: ``lpm_level``, 1679.04 x 740.88 um
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - place (from the partition's lower left corner, before its orientation)
+   * - west
+     - ``in_``
+     - 75
+     - Metal3
+     - y = 211.34 to 529.54 um, the logic band less 20 um at each end
+   * - east
+     - ``out_``
+     - 75
+     - Metal3
+     - y = 211.34 to 529.54 um
+   * - south
+     - ``rst_n``, ``level_id``, ``wr_``, ``fence_``, ``stat_``, ``bist_``, ``scan_``
+     - 139
+     - Metal2, Metal4
+     - control-pin field x = 794.28 to 884.44 um (the 100 um column gap less 5 um at each side), every second track (0.96 um)
+   * - south
+     - ``clk``
+     - 1
+     - Metal4
+     - x = 839.04 um, the field's centre, with 2 um clear on each side
+   * - face
+     - ``VDD``, ``VSS``
+     -
+     - TopMetal1
+     - straps 4 um wide over the full height, VSS centred at x = 28.0 um and every 75.6 um after, VDD 37.8 um east of each VSS strap
+
+The top places ``u_level2`` and ``u_level3`` in the north row in orientation R0, and ``u_level5`` and ``u_level4`` in the south row in R180, so that every control-pin field faces the central band. The top places no cell within 18.9 um (five rows) in front of a control-pin field, over the field and 10 um beyond it on each side.
 
 Clocks
 ------
@@ -22,44 +150,259 @@ Clocks
      - 20 MHz
      - APB clock, asynchronous to ``clk``
 
-The block's timing assumes 0.25 ns of setup and 0.05 ns of hold uncertainty at its clock pins. Both clocks must run during a reset and its release, because the resets are released through synchronizers and the APB side must see a core reset. Memory BIST runs on ``clk`` at full speed.
-
-Resets
-------
-
-``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and the block synchronizes them itself. Either may be applied alone, and they may be released in either order. The minimum low times are given in "Sancerre-LPM interface, Resets". A core reset clears ``CTRL.ENABLE``, so the image must be loaded again after it. An APB reset alone leaves the image and every setting in place and does not disturb lookups.
-
-Test
-----
-
-``test_mode`` and ``scan_en`` must be held low in mission mode. In scan test ``test_mode`` bypasses the reset synchronizers so that the tester controls the resets. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the eight ``clk`` chains, each of which runs through all four partitions with lockup latches at the partition boundaries. ``scan_in[8]`` and ``scan_out[8]`` form the ``pclk`` chain. Both clocks shift at 20 MHz.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - edge
-   * - ``lkp_``, ``apb_``, ``pclk``, ``presetn``
-     - west, at the height of the central band
-   * - ``res_``
-     - east, at the height of the central band
-   * - ``host_``, ``clk``, ``rst_n``
-     - north, at the centre channel
-   * - ``scan_``, ``test_mode``
-     - south, at the centre channel
+The block's timing assumes 0.25 ns of setup and 0.05 ns of hold uncertainty at its clock pins, and 5% of on-chip variation on cells and nets. Both clocks must run during a reset and its release, because the resets are released through synchronizers and the APB side must see a core reset. Memory BIST runs on ``clk`` at full speed.
 
 Port timing
 -----------
 
-Each port is sampled or driven by a register close to its pin. The time that the chip may use outside the block for each port group is given in "Sancerre-LPM specification, Port budgets", measured from the mean clock arrival at the block's port registers. The block assumes that each input is driven by an sg13g2_buf_2 or stronger and that each output drives no more than 20 fF. The result port has no back-pressure, so the receiver must take a result in any cycle in which ``res_valid`` is high. ``lkp_ready`` and ``host_ready`` depend on no input of the same cycle.
+Each port is sampled or driven by a register close to its pin. The chip may use the time given below outside the block, measured from the mean clock arrival at the block's registers of that port's clock. The rest of the period, less 0.25 ns of uncertainty, is used inside. The hold budget of every port is 0 ns. The block assumes that each input is driven by an sg13g2_buf_2 and that each output drives 20 fF. The result port has no back-pressure, so the receiver must take a result in any cycle in which ``res_valid`` is high. ``lkp_ready`` and ``host_ready`` depend on no input of the same cycle.
+
+.. list-table:: ``lpm_top`` port budgets
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - clock, period
+     - outside
+     - inside
+   * - ``lkp_valid``, ``lkp_dst``, ``lkp_tag``, ``lkp_ready``
+     - all
+     - ``clk``, 8.695 ns
+     - 3.3 ns
+     - 5.145 ns
+   * - ``res_``
+     - all
+     - ``clk``, 8.695 ns
+     - 3.75 ns
+     - 4.695 ns
+   * - ``host_valid``, ``host_data``, ``host_ready``
+     - all
+     - ``clk``, 8.695 ns
+     - 4.6 ns
+     - 3.845 ns
+   * - ``apb_``
+     - ``func``, ``bist``
+     - ``pclk``, 20 ns
+     - 10 ns
+     - 9.75 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - ``func``, ``bist``
+     - ``clk``, 8.695 ns
+     - 4.6 ns
+     - 3.845 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``func``, ``bist``
+     - ``pclk``, 20 ns
+     - 10 ns
+     - 9.75 ns
+   * - ``scan_``, ``test_mode``, ``apb_``
+     - ``shift``
+     - ``clk`` or ``pclk``, 50 ns
+     - 10 ns
+     - 39.75 ns
+
+In ``shift`` the lookup, result and host ports keep their mission budgets at the 50 ns period. The resets are asserted asynchronously, and each is timed from its pin to its synchronizer within one ``clk`` period. The partition's ports face registers of the top or of the neighbouring partition across one channel. Its budgets matter to a user of the partition's views and are met inside the top.
+
+.. list-table:: ``lpm_level`` port budgets
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - outside
+     - inside
+   * - ``in_``, ``out_``, ``level_id``, ``wr_``, ``fence_``, ``stat_``, ``bist_``
+     - all, at 8.695 ns
+     - 5.9 ns
+     - 2.545 ns
+   * - ``rst_n``
+     - all, at 8.695 ns
+     - 2.5 ns
+     - 5.945 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``func``, ``bist``
+     - 5.9 ns
+     - 2.545 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``shift``, at 50 ns
+     - 10 ns
+     - 39.75 ns
+
+The mean clock arrival at the port registers, from the clock pin, is given below as sign-off measured it on run 014 in mode ``func`` (the other modes agree within 2 ps). The spread is the largest distance of one port register's arrival from the mean at any corner. The chip's clock tree can balance its own registers at the block against these arrivals. Run 014 has the first floorplan, and the current one moves both clock pins, so these figures will change.
+
+.. list-table:: Clock arrival at the port registers, run 014
+   :header-rows: 1
+
+   * - level, clock
+     - port registers
+     - slow
+     - typical
+     - fast
+     - spread
+   * - ``lpm_top``, ``clk``
+     - 253
+     - 2.680 ns
+     - 1.631 ns
+     - 1.046 ns
+     - 0.078 ns
+   * - ``lpm_top``, ``pclk``
+     - 81
+     - 0.588 ns
+     - 0.364 ns
+     - 0.233 ns
+     - 0.009 ns
+   * - ``lpm_level``, ``clk``
+     - 748
+     - 1.882 ns
+     - 1.158 ns
+     - 0.753 ns
+     - 0.175 ns
+
+Inside the top, the partitions' registers were clocked at most 0.276 ns (slow) and 0.153 ns (fast) after the mean arrival at the top's own registers on run 014, against a bar of 300 ps (``make check-clock-skew``).
 
 Power
 -----
 
-The block has one supply, VDD at 1.2 V, and VSS. The supply enters at five taps per rail along the north edge and five along the south edge, evenly spaced, on TopMetal2. The chip's grid must reach all 20 taps. Inside the block TopMetal2 carries power only, and signals route up to TopMetal1. The block's own static drop from the taps stays within 2% of 1.2 V at 1.25 times its peak power, so the chip's grid must hold the taps at the nominal supply. The peak power is that of back-to-back lookups with a rebuild and scrubbing running. It is taken from the sign-off power check on the final layout and recorded with the runs, and it has not been measured yet.
+The block has one supply, VDD at 1.2 V, and VSS. The supply enters at 20 taps on the top's ring, five per rail on its north side and five on its south side, on TopMetal2. The chip's grid must reach all 20 taps. Inside the block TopMetal2 carries power only, and signals route up to TopMetal1. The block's own static drop from the taps stays within 2% of 1.2 V at 1.25 times its peak power, so the chip's grid must hold the taps at the nominal supply. The peak power is that of back-to-back lookups with a rebuild and scrubbing running.
+
+.. list-table:: Supply ring and taps, current floorplan
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ring
+     - VDD outside, VSS inside, each 4 um wide, 3 um apart and 3 um outside the core. The north and south sides are TopMetal2 and the east and west sides TopMetal1. The core lies 15.36 um inside the die's east and west edges and 15.12 um inside its north and south edges.
+   * - taps
+     - 10 x 4 um pins on TopMetal2, centred at one, three, five, seven and nine tenths of their ring side's length, on a 10 nm grid. They are named ``VDD_south_0`` to ``VDD_south_4``, ``VDD_north_0`` to ``VDD_north_4`` and alike for VSS, from west to east.
+   * - VDD tap centres
+     - x = 348.85, 1043.82, 1738.80, 2433.78 and 3128.75 um, at y = 3.12 um (south) and 1856.64 um (north)
+   * - VSS tap centres
+     - x = 354.45, 1046.62, 1738.80, 2430.98 and 3123.15 um, at y = 10.12 um (south) and 1849.64 um (north)
+   * - partitions
+     - every TopMetal1 supply strap of a partition gets a 5 um TopMetal2 strap of the top, from its row's die edge to the middle of the band
+
+Note that the VSS taps lie on the inner ring side, behind the VDD side on the same layer, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD. The abstract also obstructs TopMetal2 over the whole outline apart from the tap pins, including the 1.12 um between the die edge and the VDD taps. How the chip's grid reaches the VSS taps is not yet settled.
+
+.. list-table:: Power and static drop at sign-off, run 014 (workload run, typical corner)
+   :header-rows: 1
+
+   * - level
+     - power
+     - drop on VDD, VSS
+     - limit
+   * - ``lpm_level``, with ideal supplies at its TopMetal1 pins
+     - 22.0 mW
+     - 0.057%, 0.040%
+     - 0.6%
+   * - ``lpm_top``, its own cells and SRAMs
+     - 41.84 mW
+     - 0.213%, 0.225%
+     - 1.0%
+
+The partition's Liberty views carry no power data, so the top's sign-off figures count no current for the four partitions. The block as a whole draws about 130 mW (estimate, the sum of the two rows with four partitions). The flow's own solver, with each partition drawing 21.8 mW, gave 0.39% on VDD and 0.45% on VSS for the top's grid of run 013 (estimate).
+
+Routing layers
+--------------
+
+The top leaves no layer free over its die. Its abstract obstructs Metal1 to TopMetal2, the kit's last metal, over the whole outline, so chip wires route around the block. The partition leaves TopMetal2 free, and the top puts its supply straps there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``lpm_level``
+     - ``lpm_top``
+     - over the top's outline
+   * - Metal1
+     - cell rails, signals
+     - cell rails, signals
+     - obstructed
+   * - Metal2 to Metal4
+     - signals, SRAM signal pins (Metal2) and supply pins (Metal4)
+     - signals, SRAM pins
+     - obstructed
+   * - Metal5
+     - signals (the read buses), supply straps across the banks
+     - signals, supply straps across the top's SRAMs
+     - obstructed
+   * - TopMetal1
+     - supply straps and the partition's supply pins
+     - signals, supply straps, the ring's east and west sides
+     - obstructed
+   * - TopMetal2
+     - free, taken by the top
+     - power only: straps over the partitions, the ring's north and south sides, the taps
+     - obstructed
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous, and the block synchronizes them itself. Either may be applied alone, and they may be released in either order. A core reset clears ``CTRL.ENABLE``, so the image must be loaded again after it. An APB reset alone leaves the image and every setting in place and does not disturb lookups. The minimum low times below are those of "Sancerre-LPM interface, Resets".
+
+.. list-table:: Reset sequence
+   :header-rows: 1
+
+   * - step
+     - chip
+     - block
+   * - assert
+     - pulls ``rst_n`` or ``presetn`` or both low at any time, with ``clk`` and ``pclk`` running
+     - ``rst_n`` clears every core register at once, ``lkp_ready`` and ``host_ready`` fall, and APB accesses end with ``apb_pslverr``. ``presetn`` clears the APB interface and abandons a transfer in progress.
+   * - hold
+     - keeps ``rst_n`` low for at least 10 ``clk`` and 4 ``pclk`` cycles, and ``presetn`` for at least 4 ``pclk`` cycles
+     - the APB side sees the core reset within 3 ``pclk`` edges and withdraws its request
+   * - release
+     - raises either reset, in either order
+     - each reset leaves its ``reset_sync`` after two edges of its clock. After a lone APB reset the APB side waits five ``pclk`` edges.
+   * - first cycles
+     - may start an APB access at once
+     - ``lkp_ready`` and ``host_ready`` stay low for 3 ``clk`` cycles after ``rst_n`` rises. After a lone core reset, an APB access that starts within 3 ``pclk`` cycles after ``rst_n`` rises ends with ``apb_pslverr``.
+   * - image
+     - loads the image and sets ``CTRL.ENABLE`` (see `Loading an image`_)
+     - ``lkp_ready`` rises once ``ENABLE`` is set
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be held low in mission mode. Scan uses muxed-D flip-flops, and both clocks shift at 20 MHz. In scan test ``test_mode`` bypasses the reset synchronizers so that the tester controls the resets.
+
+.. list-table:: Scan hook-up
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - chain
+   * - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 7
+     - ``clk``
+     - a segment of the top, then chain k of ``u_level2`` to ``u_level5`` in turn, with a lockup latch at each partition's entry. Each partition chain holds 441 flip-flops (run 014), and the longest whole chain held 2,124 (run 012).
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - the APB chain, 95 flip-flops (run 012)
+   * - ``scan_en``
+     - static
+     - shift enable of every chain and test enable of every clock gate
+   * - ``test_mode``
+     - static
+     - high throughout scan test
+
+The fence table's second request register (run 014) added flip-flops to the top's segments after run 012, and the top's scan shift has not been simulated since, so the whole chains are now longer than that.
+
+Memory BIST needs no test pin. It runs on ``clk`` at 115 MHz and is controlled over APB, and its timing is that of mode ``bist``. Software starts it, waits for it and reads its result as given under `Memory BIST`_. Inside the block, the controller at the top drives each partition's ``bist_`` bus, and every macro reports into one bit of ``BIST_RESULT``.
+
+.. list-table:: BIST hook-up
+   :header-rows: 1
+
+   * - signal
+     - hook-up
+   * - ``CMD.BIST_START``, ``STATUS.BIST_BUSY``, ``STATUS.BIST_DONE``
+     - start and progress, over APB
+   * - ``BIST_RESULT``
+     - 18 fail bits, one per macro: bits 0 to 15 the four banks of ``u_level2`` to ``u_level5``, bit 16 the root table, bit 17 the next-hop table
+   * - ``CTRL.BIST_INVERT``
+     - inverts the expected data, so that every bit must fail
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_bank``, ``bist_addr``, ``bist_data``, ``bist_expect``, ``bist_clear``
+     - from the top's controller to all four partitions in parallel
+   * - ``bist_fail[3:0]``
+     - from each partition, sticky fail bits of its four banks
 
 Host software
 -------------
