@@ -1,4 +1,4 @@
-# scan shift and four-state reset simulations of the final netlists
+# scan shift, four-state reset and memory BIST simulations of the final netlists
 
 SIM_PYTHON ?= python3
 FINAL_lpm_level ?= build/lpm_level/final.v
@@ -28,13 +28,19 @@ endef
 
 $(foreach level,lpm_level lpm_top,$(eval $(call sim_check_rules,$(level))))
 
+.PHONY: check-bist-netlist
+check-bist-netlist:
+	$(call sim_check,bist-netlist,check/bist_netlist.py --netlist $(FINAL_lpm_top) \
+	  $(addprefix --block ,$(BLOCKS_lpm_top)) --invert --out build/check/bist-netlist)
+
 .PHONY: check-reset-rtl
 check-reset-rtl:
 	$(call sim_check,reset-rtl-lpm_level,check/reset_x.py --level lpm_level --rtl --out build/check/reset-rtl-lpm_level)
 	$(call sim_check,reset-rtl-lpm_top,check/reset_x.py --level lpm_top --rtl --out build/check/reset-rtl-lpm_top)
 
 # Every bad partition netlist must fail. The small top case then walks chains through two
-# partitions, lockup latches and inverting links, and must pass.
+# partitions, lockup latches and inverting links, and must pass. The BIST self-test crosses two
+# fail bits at a partition's edge, so its fault case must fail.
 .PHONY: check-selftest-sim
 check-selftest-sim:
 	$(call sim_check,selftest-scan,check/scan_shift.py --self-test --top lpm_level \
@@ -43,9 +49,12 @@ check-selftest-sim:
 	  --netlist $(FINAL_lpm_level) --out build/check/selftest-reset)
 	$(call sim_check,selftest-scan-hierarchy,check/scan_shift.py --top scan_top_case \
 	  --netlist tests/cases/scan_top_case.v --block $(FINAL_lpm_level) --out build/check/selftest-scan-hierarchy)
+	$(call sim_check,selftest-bist-netlist,check/bist_netlist.py --self-test --netlist $(FINAL_lpm_top) \
+	  $(addprefix --block ,$(BLOCKS_lpm_top)) --out build/check/selftest-bist-netlist)
 
 # every check runs, and the target fails if one does
-SIM_CHECKS := check-reset-rtl check-scan-lpm_level check-reset-lpm_level check-scan-lpm_top check-reset-lpm_top
+SIM_CHECKS := check-reset-rtl check-scan-lpm_level check-reset-lpm_level check-scan-lpm_top check-reset-lpm_top \
+  check-bist-netlist
 .PHONY: sim-checks
 sim-checks:
 	@failed=""; \

@@ -28,7 +28,7 @@ Each measured figure names the run and the commit that made it. Figures before d
 | static IR drop | 0.6% partition, 1.0% top, at peak power | both pass at sign-off: partition with ideal supplies at its TopMetal1 pins, top on its grid (0.46% at worst on run 013) | runs 013 and 014 |
 | supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 30.6% of the bar; top: worst Metal1 at 25.7% of the bar (`make check-em-<level>` on sign-off's current files) | run 014, f7be3a8 |
 | DRC, LVS, antennas | clean | run 013's top, full sign-off: 75 metal and spacing DRC markers, 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells, 64 TopMetal2 supply pin shapes off grid, 29 LVS shorts, 103 antenna nets. Run 014: partition LVS and routing clean, 20 antenna nets, drc not run; top 19 LVS shorts, 1,062 router markers, 71 antenna nets, drc not run | runs 013 and 014 |
-| BIST on all 18 macros in the final netlist | passes | passes in the top's gate-level simulation (`+test=bist` and `bist_invert` on the top's final netlist, with the partitions as RTL); the partition's own gate-level simulation passes on its final netlist | run 012, b17dda7 |
+| BIST on all 18 macros in the final netlist | passes | passes on the top's and the partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`): all 18 fail bits clear, a stuck read-data bit on `u_level4` bank 2 sets bit 10 alone, and `BIST_INVERT` sets all 18; sign-off's gatesim ran `+test=bist` and `bist_invert` on the top's final netlist with the partitions as RTL (run 012) | run 014, f7be3a8 |
 
 ## Status
 
@@ -84,7 +84,7 @@ The flow needs the installed tools and the IHP SG13G2 kit in `$PDK_ROOT`. Nothin
 | `make cts-<level>`, `make grt-<level>`, `make route-<level>`, `make eco-<level>` | scan chains and clock tree, global route with repair and antennas, fill and detailed route (14 passes at the partition, 10 at the top, then saved), and the final database with extraction. With `ROUTE_ECO=1` the partition's ECO stage repairs timing, slew, capacitance and antennas on the routed wires and routes the touched, marker and non-default-rule nets again, and the top's routes its marker nets again; by default both keep the routed database |
 | `make gds-<level>`, `make views-<level>` | GDS from the final DEF, and LEF, Liberty (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | every level to GDS and views, `signoff run` on each, then the project's own checks; every step runs and each verdict is printed |
-| `make sim-checks`, `make phys-checks` | the project's own checks: scan shift and four-state reset simulations; flat timing, skew, utilization, electromigration, clock trunk width, TopMetal2 spacing and taps |
+| `make sim-checks`, `make phys-checks` | the project's own checks: scan shift, four-state reset and memory BIST simulations; flat timing, skew, utilization, electromigration, clock trunk width, TopMetal2 spacing and taps |
 | `make check-lpm_level`, `make check-lpm_top` | the placed design against the floorplan and scan targets |
 | `make model` | both Murphi models, about seven minutes, outside CI |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
