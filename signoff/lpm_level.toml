@@ -8,6 +8,7 @@ gds = "build/lpm_level/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 # The kit's extra rules are left out, as the command's release bar leaves them out of a design of
 # over 10,000 cells; both levels are over it. On the top they took most of a 5 h drc run and

@@ -18,12 +18,15 @@ sources.VSS = [["TopMetal2", 354.450, 10.120], ["TopMetal2", 1046.620, 10.120], 
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 [[macro]]
 name = "lpm_level"

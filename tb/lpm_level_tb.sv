@@ -30,6 +30,7 @@ module lpm_level_tb;
     logic [7:0] subtree;
     logic [1:0] version;
     logic [15:0] tag;
+    logic blind;
     longint cycle;
   } lookup_t;
 
@@ -179,6 +180,7 @@ module lpm_level_tb;
   string test_name;
   logic checking;
   logic noisy_inputs;
+  logic blind_lookups;
   int region_first;
   int region_count;
 
@@ -203,6 +205,7 @@ module lpm_level_tb;
   longint fail_settle_until;
 
   longint lookups_checked;
+  longint blind_results;
   longint events_corrected;
   longint events_uncorrectable;
   longint events_mismatch;
@@ -566,7 +569,9 @@ module lpm_level_tb;
       events_corrected += longint'(stat_corrected);
       events_uncorrectable += longint'(stat_uncorrectable);
       events_mismatch += longint'(stat_mismatch);
-      if (!slot.active) begin
+      if (slot.blind) begin
+        blind_results++;
+      end else if (!slot.active) begin
         if (out_active || out_best != slot.best || out_array != slot.array) begin
           fail($sformatf("inactive slot changed: active %0d best %0d array %0d, expected best %0d array %0d",
                          out_active, out_best, out_array, slot.best, slot.array));
@@ -609,6 +614,7 @@ module lpm_level_tb;
     slot.subtree = in_subtree;
     slot.version = in_version;
     slot.tag = in_tag;
+    slot.blind = blind_lookups;
     slot.cycle = cycle;
     ring[cycle & 7] = slot;
     if (in_valid || (wr_valid && wr_level == level_id)) last_input_cycle = cycle;
@@ -641,6 +647,18 @@ module lpm_level_tb;
       wr_data = {$urandom, $urandom};
     end
   endfunction
+
+  // the SRAM models judge changes of A_BIST_EN from the end of the first reset, and none in a reset
+  logic guard_armed = 1'b0;
+
+  always @(negedge rst_n) begin
+    guard_armed = 1'b1;
+    sram_guard_pkg::core_reset = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    if (guard_armed) sram_guard_pkg::core_reset = 1'b0;
+  end
 
   // inputs are driven after the falling edge, recorded at the rising edge and outputs checked at the next falling edge
   event checked;
@@ -1446,6 +1464,21 @@ module lpm_level_tb;
     bist_idle(2);
   endtask
 
+  // Lookups sent with the change of bist_en and in the cycle after it meet banks that the
+  // partition holds, and their results are not defined. The bench checks that A_MEN stays low.
+  task automatic bist_switch_under_lookups(input logic enable, input logic [1:0] first_bank);
+    bist_idle(2);
+    bist_en = enable;
+    blind_lookups = 1'b1;
+    for (int n = 0; n < 2; n++) begin
+      drive_lookup(address_in_bank(0, NODES, first_bank + 2'(n)), 1'b1, 2'($urandom));
+      bist_expect = 1'($urandom);
+      tick();
+    end
+    blind_lookups = 1'b0;
+    bist_idle(2);
+  endtask
+
   task automatic bist_write(input logic [1:0] bank, input logic [8:0] row, input logic value);
     bist_men = 1'b1;
     bist_wen = 1'b1;
@@ -1566,8 +1599,11 @@ module lpm_level_tb;
       bist_read(2'(bank), 9'd300, bank == 2);
       bist_read(2'(bank), 9'd511, bank == 3);
     end
+
+    // every read-data register holds the clean zero word when bist ends under lookups
+    for (int bank = 0; bank < 4; bank++) bist_read(2'(bank), 9'd0, 1'b0);
     bist_idle(8);
-    bist_switch(1'b0);
+    bist_switch_under_lookups(1'b0, 2'd1);
     idle(2);
 
     for (int a = 0; a < NODES; a++) model_set(11'(a), bist_model[a & 3][a >> 2]);
@@ -1586,7 +1622,7 @@ module lpm_level_tb;
 
     // a core reset ends bist at once and leaves no fail bit from the compares in flight
     for (int delay = 0; delay < 4; delay++) begin
-      bist_switch(1'b1);
+      bist_switch_under_lookups(1'b1, 2'(delay));
       for (int bank = 0; bank < 4; bank++) bist_write(2'(bank), 9'd0, 1'b0);
       for (int bank = 0; bank < 4; bank++) bist_read(2'(bank), 9'd0, 1'b1);
       bist_idle(delay);
@@ -1596,6 +1632,9 @@ module lpm_level_tb;
     foreach (history[i]) history[i].delete();
     load(0, 64, 2, 1);
     sweep(0, 64);
+    if (blind_results != 10) fail($sformatf("%0d lookups left beside a change of bist_en, expected 10", blind_results));
+    // two changes outside a reset and four rises before one, on each of the four banks
+    if (sram_guard_pkg::bist_changes != 6 * 4) fail($sformatf("%0d changes of A_BIST_EN seen, expected 24", sram_guard_pkg::bist_changes));
   endtask
 
   // main
@@ -1608,6 +1647,8 @@ module lpm_level_tb;
     region_first = 0;
     region_count = NODES;
     lookups_checked = 0;
+    blind_results = 0;
+    blind_lookups = 1'b0;
     events_corrected = 0;
     events_uncorrectable = 0;
     events_mismatch = 0;
@@ -1658,6 +1699,10 @@ module lpm_level_tb;
     endcase
 
     $display("%s: %0d cycles, %0d lookups checked, %0d writes", test_name, cycle, lookups_checked, writes_sent);
+    $display("sram guard: %0d macros, %0d changes of A_BIST_EN, %0d accesses beside them", sram_guard_pkg::macros,
+             sram_guard_pkg::bist_changes, sram_guard_pkg::breaches);
+    if (sram_guard_pkg::macros != 4) fail($sformatf("%0d SRAM models in the design, expected 4", sram_guard_pkg::macros));
+    if (sram_guard_pkg::breaches != 0) fail("bank access beside a change of A_BIST_EN");
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -514,11 +514,31 @@ module lpm_top_tb;
   int presented = 0;
   logic [15:0] next_tag = '0;
 
+  // A directed case arms the fence boundary on one subtree. The first lookup accepted there
+  // meets the error at the armed level, and two later ones are judged exactly: the one
+  // accepted 5k cycles after it still walks, the next takes the default route.
+  bit boundary_armed = 1'b0;
+  logic [7:0] boundary_subtree = '0;
+  int boundary_level = 0;
+  longint boundary_origin = -1;
+  int boundary_checked = 0;
+
+  function automatic int boundary_offset(input logic [7:0] subtree);
+    if (!boundary_armed || subtree != boundary_subtree || boundary_origin < 0)
+      return -1;
+    if (cycle == boundary_origin + 5 * boundary_level)
+      return 0;
+    if (cycle == boundary_origin + 5 * boundary_level + 1)
+      return 1;
+    return -1;
+  endfunction
+
   function automatic void accept_lookup(input logic [31:0] dst, input bit checked, input logic [8:0] reference,
                                         input bit special);
     expect_t entry;
     logic [7:0] subtree;
     bit dual;
+    int exact;
     longint reach;
     subtree = dst[31:24];
     entry = '0;
@@ -528,14 +548,22 @@ module lpm_top_tb;
     entry.special = special;
     if (!root_known[subtree])
       fail($sformatf("bench looks up %08h, whose root word it never wrote", dst));
-    entry.walk_a = walk(dst, root_mem[subtree], fence[subtree]);
+    exact = boundary_offset(subtree);
+    entry.walk_a = walk(dst, root_mem[subtree], fence[subtree] || exact == 1);
     entry.walk_b = entry.walk_a;
     dual = 1'b0;
+    if (exact >= 0)
+      boundary_checked++;
+    if (boundary_armed && subtree == boundary_subtree && boundary_origin < 0) begin
+      boundary_origin = cycle;
+      if (!entry.walk_a.fence || fence_level(entry.walk_a) != boundary_level)
+        fail($sformatf("bench: fence boundary lookup %08h does not meet an error at level %0d", dst, boundary_level));
+    end
     if (commit_pending[subtree]) begin
       entry.walk_b = walk(dst, commit_word[subtree], 1'b0);
       entry.watch = 1'b1;
       dual = 1'b1;
-    end else if (fence_inflight[subtree] > 0 && cycle >= fence_earliest[subtree]) begin
+    end else if (exact < 0 && fence_inflight[subtree] > 0 && cycle >= fence_earliest[subtree]) begin
       entry.walk_b = walk(dst, root_mem[subtree], 1'b1);
       dual = 1'b1;
     end
@@ -806,6 +834,16 @@ module lpm_top_tb;
     end
   end
 
+  // the SRAM models judge changes of A_BIST_EN from the end of the power-on reset, and none in a core reset
+  always @(negedge rst_n) begin
+    sram_guard_pkg::core_reset = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    if (started)
+      sram_guard_pkg::core_reset = 1'b0;
+  end
+
   always @(negedge rst_n) begin
     core_reset_fall_ns = $realtime;
     if (started) begin
@@ -863,6 +901,14 @@ module lpm_top_tb;
     apb_penable = 1'b0;
     apb_transfers++;
     ->apb_done;
+  end
+
+  // apb_pready only ends a transfer, so it must never be high outside an access phase. The check
+  // samples late in the cycle, where the master's and the bridge's outputs have settled.
+  always @(negedge pclk) begin
+    #(PCLK_NS / 4.0);
+    if (apb_pready === 1'b1 && !(apb_psel && apb_penable))
+      fail("apb_pready high outside an access phase");
   end
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -1890,6 +1936,9 @@ module lpm_top_tb;
       check_flags($sformatf("version mismatch at level %0d", level));
     end
 
+    fence_boundary(2);
+    fence_boundary(5);
+
     // four fence requests in one cycle, on four subtrees and then on one
     push_chain(30, 1, 430);
     for (int level = 2; level <= 5 + loop_bound; level++)
@@ -1919,8 +1968,43 @@ module lpm_top_tb;
     plant(64'd0, 0);
 
     errors_scrub_beside_waiting_writes();
-    errors_scrub_beside_neighbour_write();
+    errors_scrub_beside_neighbour_write(2);
+    errors_scrub_beside_neighbour_write(5);
     errors_fence_every_subtree();
+  endtask
+
+  // fr-2: the fence of an error met at level k applies from the lookup accepted 5k + 1 cycles later
+  task automatic fence_boundary(input int level);
+    logic [31:0] first;
+    logic [31:0] probe;
+    walk_t tree;
+    walk_t fenced;
+    longint start;
+    plant_node(level, 29 * 64 + 40 + level, node_data(level < 5, 29, 1, 410 + level, 1), 64'h0000_0400_0000_0200);
+    push_root(8'hFF, root_data(1, 29, 480, 1));
+    wait_idle();
+    first = destination(8'hFF, 40 + level, 40 + level, 40 + level, 40 + level);
+    probe = destination(8'hFF, 50, 51, 52, 53);
+    tree = walk(probe, root_mem[8'hFF], 1'b0);
+    fenced = walk(probe, root_mem[8'hFF], 1'b1);
+    if (nexthop_mem[tree.index] == nexthop_mem[fenced.index])
+      fail("bench: the fence boundary probe gives the same next hop on both routes");
+    boundary_subtree = 8'hFF;
+    boundary_level = level;
+    boundary_origin = -1;
+    boundary_checked = 0;
+    boundary_armed = 1'b1;
+    start = cycle + 20;
+    queue_lookup(first, start);
+    queue_lookup(probe, start + 5 * level);
+    queue_lookup(probe, start + 5 * level + 1);
+    wait_results();
+    boundary_armed = 1'b0;
+    if (boundary_checked != 2)
+      fail($sformatf("fence boundary at level %0d: %0d probes accepted at c+5k and c+5k+1, expected 2", level,
+                     boundary_checked));
+    check_counters($sformatf("fence boundary at level %0d", level));
+    check_flags($sformatf("fence boundary at level %0d", level));
   endtask
 
   // a level-5 scrub while writes to other addresses fill that window, held back by a hot bank
@@ -1948,26 +2032,31 @@ module lpm_top_tb;
     check_counters("scrub beside writes waiting in the window");
   endtask
 
-  // A write to another address of the same bank, performed at any offset around a level-2 read
-  // that corrects an error, must not drop that read's scrub. Each trial reads its own word, so
-  // that the scrubs never meet in the scrub entry.
-  task automatic errors_scrub_beside_neighbour_write();
+  // A write to another address of the same bank, performed at any offset around a read that
+  // corrects an error, must not drop that read's scrub. Each trial reads its own word, so that
+  // the scrubs never meet in the scrub entry.
+  function automatic logic [31:0] neighbour_destination(input int level, input int entry);
+    return destination(8'hD1, level == 2 ? entry : 0, level == 3 ? entry : 0, level == 4 ? entry : 0,
+                       level == 5 ? entry : 0);
+  endfunction
+
+  task automatic errors_scrub_beside_neighbour_write(input int level);
     longint start;
     push_chain(23, 2, 100);
     push_root(8'hD1, root_data(1, 23, 471, 2));
     wait_idle();
     plant(64'd1 << 11, 32);
-    push_burst_header(2, 23 * 64, 32);
+    push_burst_header(level, 23 * 64, 32);
     for (int e = 0; e < 32 + loop_bound; e++)
-      host_queue.push_back({7'b0, node_data(1, 23, (e % 3) != 0, 100 + e % 16, 2)});
+      host_queue.push_back({7'b0, node_data(level < 5, 23, (e % 3) != 0, 100 + (level - 2) * 16 + e % 16, 2)});
     wait_idle();
-    apb_check(REG_INJECT_COUNT, 0, "injection count after 32 level-2 words");
-    check_counters("before the neighbour writes");
+    apb_check(REG_INJECT_COUNT, 0, $sformatf("injection count after 32 level-%0d words", level));
+    check_counters($sformatf("before the level-%0d neighbour writes", level));
     for (int k = 0; k < 32 + loop_bound; k++) begin
       start = cycle + 20;
-      queue_lookup(destination(8'hD1, k, 0, 0, 0), start);
-      host_not_before = start + k - 16;
-      push_node(2, 23 * 64 + 32 + k, node_data(1, 23, 0, 0, 2));
+      queue_lookup(neighbour_destination(level, k), start);
+      host_not_before = start + k - 16 + 5 * (level - 2);
+      push_node(level, 23 * 64 + 32 + k, node_data(level < 5, 23, 0, 0, 2));
       wait_host(200);
       wait_results();
       wait_cycles(SCRUB_SETTLE + 16);
@@ -1975,9 +2064,9 @@ module lpm_top_tb;
     host_not_before = 0;
     wait_idle();
     for (int k = 0; k < 32 + loop_bound; k++)
-      queue_lookup(destination(8'hD1, k, 0, 0, 0), 0);
+      queue_lookup(neighbour_destination(level, k), 0);
     wait_results();
-    check_counters("level-2 scrubs beside neighbour writes");
+    check_counters($sformatf("level-%0d scrubs beside neighbour writes", level));
   endtask
 
   // a fence on every subtree stays set, reads back over APB and sends its lookups to the root default
@@ -2081,6 +2170,8 @@ module lpm_top_tb;
     apb_check(REG_CTRL, {30'b0, invert, 1'b0}, "CTRL while BIST runs");
     apb_write(REG_CMD, 32'h1);
     wait_bist(60);
+    if (sram_guard_pkg::bist_changes != 2 * 18)
+      fail($sformatf("%0d changes of A_BIST_EN seen, expected 36", sram_guard_pkg::bist_changes));
     shadow_bist();
     apb_read(REG_BIST_RESULT, result);
     apb_check(REG_CTRL, {30'b0, invert, 1'b0}, "CTRL after BIST");
@@ -2428,6 +2519,12 @@ module lpm_top_tb;
     if (scoreboard.size() != 0)
       fail("results missing at the end");
     note($sformatf("%s: %0d results checked, %0d APB transfers, %0d cycles", test_name, results, apb_transfers, cycle));
+    note($sformatf("sram guard: %0d macros, %0d changes of A_BIST_EN, %0d accesses beside them", sram_guard_pkg::macros,
+                   sram_guard_pkg::bist_changes, sram_guard_pkg::breaches));
+    if (sram_guard_pkg::macros != 18)
+      fail($sformatf("%0d SRAM models in the design, expected 18", sram_guard_pkg::macros));
+    if (sram_guard_pkg::breaches != 0)
+      fail("SRAM access beside a change of A_BIST_EN");
     if (errors == 0)
       $display("BENCH PASS");
     else
