@@ -33,6 +33,15 @@ check-bist-netlist:
 	$(call sim_check,bist-netlist,check/bist_netlist.py --netlist $(FINAL_lpm_top) \
 	  $(addprefix --block ,$(BLOCKS_lpm_top)) --invert --out build/check/bist-netlist)
 
+# counter saturation on the register file alone, and its self-test on a wrapping copy
+.PHONY: check-counters
+check-counters:
+	@mkdir -p build/check
+	@echo "counters:"
+	@sh tb/lpm_regs_tb.sh > build/check/counters.log 2>&1 && sh tb/lpm_regs_tb.sh --self-test >> build/check/counters.log 2>&1 \
+	  || { tail -n 12 build/check/counters.log; exit 1; }
+	@grep 'as expected' build/check/counters.log
+
 .PHONY: check-reset-rtl
 check-reset-rtl:
 	$(call sim_check,reset-rtl-lpm_level,check/reset_x.py --level lpm_level --rtl --out build/check/reset-rtl-lpm_level)
@@ -53,7 +62,7 @@ check-selftest-sim:
 	  $(addprefix --block ,$(BLOCKS_lpm_top)) --out build/check/selftest-bist-netlist)
 
 # every check runs, and the target fails if one does
-SIM_CHECKS := check-reset-rtl check-scan-lpm_level check-reset-lpm_level check-scan-lpm_top check-reset-lpm_top \
+SIM_CHECKS := check-counters check-reset-rtl check-scan-lpm_level check-reset-lpm_level check-scan-lpm_top check-reset-lpm_top \
   check-bist-netlist
 .PHONY: sim-checks
 sim-checks:
