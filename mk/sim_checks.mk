@@ -42,6 +42,11 @@ check-counters:
 	  || { tail -n 12 build/check/counters.log; exit 1; }
 	@grep 'as expected' build/check/counters.log
 
+# the bench's SRAM model against the kit's models, then its planted copies, which must fail
+.PHONY: check-sram-model
+check-sram-model:
+	$(call sim_check,sram-model,check/sram_model.py --out build/check/sram-model)
+
 .PHONY: check-reset-rtl
 check-reset-rtl:
 	$(call sim_check,reset-rtl-lpm_level,check/reset_x.py --level lpm_level --rtl --out build/check/reset-rtl-lpm_level)
@@ -62,7 +67,7 @@ check-selftest-sim:
 	  $(addprefix --block ,$(BLOCKS_lpm_top)) --out build/check/selftest-bist-netlist)
 
 # every check runs, and the target fails if one does
-SIM_CHECKS := check-counters check-reset-rtl check-scan-lpm_level check-reset-lpm_level check-scan-lpm_top check-reset-lpm_top \
+SIM_CHECKS := check-counters check-sram-model check-reset-rtl check-scan-lpm_level check-reset-lpm_level check-scan-lpm_top check-reset-lpm_top \
   check-bist-netlist
 .PHONY: sim-checks
 sim-checks:

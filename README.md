@@ -79,12 +79,12 @@ The flow needs the installed tools and the IHP SG13G2 kit in `$PDK_ROOT`. Nothin
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, test cases reproduced, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | the test command: model self-test, test cases reproduced, the bench's SRAM model against the kit's models, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make place-lpm_level`, `make place-lpm_top` | synthesis, scan flops, floorplan, power grid and placement (`THREADS=8` by default) |
 | `make cts-<level>`, `make grt-<level>`, `make route-<level>`, `make eco-<level>` | scan chains and clock tree, global route with repair and antennas, fill and detailed route (14 passes at the partition, 10 at the top, then saved), and the final database with extraction. With `ROUTE_ECO=1` the partition's ECO stage repairs timing, slew, capacitance and antennas on the routed wires and routes the touched, marker and non-default-rule nets again, and the top's routes its marker nets again; by default both keep the routed database |
 | `make gds-<level>`, `make views-<level>` | GDS from the final DEF, and LEF, Liberty (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | every level to GDS and views, `signoff run` on each, then the project's own checks; every step runs and each verdict is printed |
-| `make sim-checks`, `make phys-checks` | the project's own checks: scan shift, four-state reset and memory BIST simulations; flat timing, skew, utilization, electromigration, clock trunk width, TopMetal2 spacing and taps |
+| `make sim-checks`, `make phys-checks` | the project's own checks: the bench's SRAM model against the kit's models, scan shift, four-state reset and memory BIST simulations; flat timing, skew, utilization, electromigration, clock trunk width, TopMetal2 spacing and taps |
 | `make check-lpm_level`, `make check-lpm_top` | the placed design against the floorplan and scan targets |
 | `make model` | both Murphi models, about seven minutes, outside CI |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
