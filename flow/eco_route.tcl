@@ -1,6 +1,6 @@
-# Routing ECO on a routed database: the nets named in the router's marker report, and every net
-# that a repair touched, lose their wires, are routed again globally and then in detail, with
-# every other wire kept. The router then checks the whole database again.
+# Routing ECO on a routed database: the nets that a repair touched and the nets named in the
+# router's marker report lose their wires and are routed again, globally and then in detail.
+# Every other wire is kept.
 
 # signal nets named as a source of a marker in a detailed-route report
 proc marker_nets {report} {
@@ -17,7 +17,7 @@ proc marker_nets {report} {
     }
     foreach token [split [string trim $srcs] " "] {
       if {[string match "net:*" $token]} {
-        lappend names [string range $token 4 end]
+        lappend names [string map {\\ ""} [string range $token 4 end]]
       }
     }
   }
@@ -117,73 +117,208 @@ proc legalize_changed {snapshot} {
   puts "legalized with [llength $locked] unchanged cells locked"
 }
 
-# Repair setup, hold, slew, capacitance and antennas on the routed database. The incremental
-# global route opens before the first edit, so that it follows every net that the repairs
-# create or change; eco_route closes it. Fill comes out first so that new and resized cells can
-# be placed; eco_route puts it back after the detailed route.
+# Repair setup, hold, slew and capacitance on the routed database. The incremental global route
+# opens before the first edit, so that it follows every net that the repairs create or change;
+# eco_route closes it. Fill comes out first so that new and resized cells can be placed, and
+# goes back after the detailed route.
 set ::eco_nets {}
 set ::eco_open 0
-proc eco_repair_timing {fill_cells setup_margin hold_margin {constant_pins {}}} {
+proc eco_repair_timing {setup_margin hold_margin} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
   set ::eco_open 1
   remove_fillers
 
-  # A pin held by case analysis passes no slew, so its net is repaired with the constant lifted.
-  # Sign-off read slews about 12% above the flow's on the same routes, hence the margins.
-  foreach pin $constant_pins {
-    unset_case_analysis [get_pins [lindex $pin 0]]
-  }
-  repair_design -slew_margin 20 -cap_margin 20
-  foreach pin $constant_pins {
-    set_case_analysis [lindex $pin 1] [get_pins [lindex $pin 0]]
-  }
+  repair_design_margins
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $hold_margin
   legalize_changed $snapshot
-
-  # Nets that detailed routing lengthened can break the antenna rule again. Diodes go in on the
-  # routed wires, and their nets join the ECO list. Jumpers are left out, since they rewrite
-  # routed wires into diagonal segments that the router rejects (DRT-1010).
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
-  legalize_changed $snapshot
   check_placement -verbose
   set ::eco_nets [touched_nets $snapshot]
-  puts "timing and antenna repair touched [llength $::eco_nets] nets"
+  puts "timing repair touched [llength $::eco_nets] nets"
 }
 
-# route the marker nets and the repaired nets again, with the router's passes capped as in the
-# route stages, then fill
-proc eco_route {report drc_out fill_cells {end_iter 13}} {
-  lassign [marker_nets $report] markers nets
-  # The router, given routed nets with a non-default rule (the clock nets above the leaves),
-  # wrote 235 of them back open on a partition while it reported no marker there (found by
-  # sign-off's routing and LVS checks). Every such net is therefore routed again from its guide.
-  set ndr_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[routable $net] && [$net getNonDefaultRule] ne "NULL"} {
-      lappend ndr_nets $net
+# Wire patches (RECT) of every routed net, by net name, read from a DEF written for the
+# purpose: this OpenROAD's Tcl interface cannot decode them from the database.
+proc wire_patches {def_path} {
+  write_def $def_path
+  set patches [dict create]
+  set stream [open $def_path r]
+  set in_nets 0
+  set name ""
+  while {[gets $stream line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set name [string map {\\ ""} $name]
+    }
+    set pattern {(?:ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+)? \( (\S+) (\S+)(?: \S+)? \) RECT \( (\S+) (\S+) (\S+) (\S+) \)}
+    if {[regexp $pattern $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend patches $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
     }
   }
-  puts "[llength $ndr_nets] nets with a non-default rule routed again"
-  set nets [lsort -unique [concat $nets $::eco_nets $ndr_nets]]
-  if {[llength $nets] == 0} {
-    puts "no markers and no repaired nets: detailed route kept as it is"
-    file copy -force $report $drc_out
-    return 0
+  close $stream
+  file delete $def_path
+  return $patches
+}
+
+# A routed net with the clock's non-default rule is held as special wiring, with every shape
+# of its wire copied, while the router runs. This OpenROAD's router reads such a wire at the
+# default width and as if no part of it were tapered, so it finds spacing markers on untouched
+# clock nets (1,550 on the routed partition of run 014) and rewrites them, which left 235 of
+# them open in run 012. Meanwhile the wire is detached, since the router rewrites every wire of
+# a regular net, and the guides are kept aside (the router stops on a special net's guides,
+# DRT-0218). The pins are disconnected too, since the router crashes writing access points for
+# a special net's pins, and the rule is lifted, so that the copied shapes are checked at their
+# drawn width with the technology's rules. Wire shapes are copied as stripes, which the router
+# reads with flush ends; with no shape type it extends each end by half the width.
+proc hold_net {net patches} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
-  if {!$::eco_open} {
-    global_route -start_incremental
+  $net clearGuides
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      }
+    }
   }
+  set tech [ord::get_db_tech]
+  foreach patch $patches {
+    lassign $patch layer x1 y1 x2 y2
+    odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
+  }
+  $wire detach
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set rule [$net getNonDefaultRule]
+  $net setNonDefaultRule NULL
+  $net setSpecial
+  return [list $wire $guides $iterms $rule]
+}
+
+proc release_net {net held} {
+  lassign $held wire guides iterms rule
+  $net destroySWires
+  $net clearSpecial
+  $net setNonDefaultRule $rule
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $wire attach $net
+  foreach entry $guides {
+    lassign $entry layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+}
+
+# detailed route of the nets whose wires are gone, with every routed clock-rule net held
+proc eco_detailed_route {drc_out end_iter} {
+  set block [ord::get_db_block]
+  set patches [wire_patches [file rootname $drc_out]_held.def]
+  set held {}
+  foreach net [$block getNets] {
+    if {![routable $net] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set net_patches {}
+    if {[dict exists $patches [$net getName]]} {
+      set net_patches [dict get $patches [$net getName]]
+    }
+    lappend held $net [hold_net $net $net_patches]
+  }
+  puts "clock-rule nets held: [expr {[llength $held] / 2}]"
+  detailed_route -output_drc $drc_out -save_guide_updates -verbose 1 -droute_end_iter $end_iter
+  foreach {net entry} $held {
+    release_net $net $entry
+  }
+  set markers [llength [regexp -all -inline {violation type:} [read_file $drc_out]]]
+  puts "router markers: $markers"
+  return $markers
+}
+
+proc read_file {path} {
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+}
+
+# Diodes on the nets that break the antenna rule, judged on their detailed wires where they have
+# them and on their global routes otherwise; the nets that get one lose their wires.
+proc eco_repair_antennas {margin} {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin -diode_only
+  legalize_changed $snapshot
+  set nets [touched_nets $snapshot]
+  destroy_wires $nets
+  global_route -end_incremental -allow_congestion
+  return $nets
+}
+
+# The nets of the repairs and of the marker report lose their wires and are routed again. A net
+# that detailed routing lengthened can break the antenna rule again, so diodes go in before the
+# detailed route and again after it while check_antennas finds a net, each round with a detailed
+# route of its own. Fill and supply connections come last.
+proc eco_route {report drc_out fill_cells {end_iter 13} {antenna_rounds 2}} {
+  lassign [marker_nets $report] markers nets
+  set nets [lsort -unique [concat $nets $::eco_nets]]
+  if {!$::eco_open} {
+    global_route -start_incremental
+    remove_fillers
+  }
+  destroy_wires $nets
+  global_route -end_incremental -allow_congestion
   set ::eco_open 0
-  detailed_route -output_drc $drc_out -save_guide_updates -verbose 1 -droute_end_iter $end_iter
+  puts "nets routed again: [llength $nets]"
+  set nets [eco_repair_antennas 20]
+  puts "antenna repair before routing: [llength $nets] nets routed again"
+  set markers [eco_detailed_route $drc_out $end_iter]
+
+  for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+    set nets [eco_repair_antennas 20]
+    puts "antenna round $round: [llength $nets] nets routed again"
+    set markers [eco_detailed_route $drc_out $end_iter]
+  }
+
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

@@ -9,29 +9,18 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ROUTE_ECO=1 repairs timing, slew, capacitance and antennas on the routed wires and routes the
-# touched, marker and non-default-rule nets again; the router then checks the whole database
-# again, which takes as long as its first passes. Its first form left clock nets open, and the
-# present form has not yet been seen to end, so by default the stage keeps the routed database
-# with its markers.
-if {![info exists ::env(ROUTE_ECO)] || $::env(ROUTE_ECO) ne "1"} {
-  puts "ECO skipped (ROUTE_ECO is not 1): markers of the route stage kept"
-  file copy -force $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt
-} else {
-  # timing of the routed wires, extracted in a session of its own (see extract_routed.tcl)
-  set ::env(DESIGN) $design
-  exec openroad -no_init -no_splash -exit -threads $threads $flow_dir/extract_routed.tcl \
-    > $build_dir/logs/extract_routed.log 2>@1
-  read_corner_spefs $build_dir/reports/routed.spef
-  report_stage routed
+# timing of the routed wires, extracted in a session of its own (see extract_routed.tcl)
+set ::env(DESIGN) $design
+exec openroad -no_init -no_splash -exit -threads $threads $flow_dir/extract_routed.tcl \
+  > $build_dir/logs/extract_routed.log 2>@1
+read_corner_spefs $build_dir/reports/routed.spef
+report_stage routed
 
-  # Repair on the extracted wires. Detailed routing lengthened some nets well past their global
-  # route (a clock gate's enable reached 0.18 pF and a 2.6 ns slew), so slew and capacitance
-  # come first. The registered BIST enable is a constant in the flow's mode, yet it drives all
-  # four banks.
-  eco_repair_timing $fill_cells 0.15 0.08 {{bist_en_q_reg/Q 0}}
-  eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt $fill_cells
-}
+# Repair on the extracted wires. Detailed routing lengthened some nets well past their global
+# route (a clock gate's enable reached 0.18 pF and a 2.6 ns slew), so slew and capacitance
+# come first.
+eco_repair_timing 0.1 0.05
+eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt $fill_cells
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 write_db $build_dir/final.odb
