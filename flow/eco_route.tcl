@@ -120,7 +120,7 @@ proc legalize_changed {snapshot} {
 # Repair setup, hold, slew and capacitance on the routed database. The incremental global route
 # opens before the first edit, so that it follows every net that the repairs create or change;
 # eco_route closes it. Fill comes out first so that new and resized cells can be placed, and
-# goes back after the detailed route.
+# goes back before the detailed route.
 set ::eco_nets {}
 set ::eco_open 0
 proc eco_repair_timing {setup_margin hold_margin} {
@@ -282,12 +282,17 @@ proc destroy_wires {nets} {
 }
 
 # Diodes on the nets that break the antenna rule, judged on their detailed wires where they have
-# them and on their global routes otherwise; the nets that get one lose their wires.
-proc eco_repair_antennas {margin} {
+# them and on their global routes otherwise; the nets that get one lose their wires. Fill goes
+# back before the detailed route, which left thousands of markers on the routed partition
+# without it, since every routed wire was drawn beside it.
+proc eco_repair_antennas {margin fill_cells} {
+  remove_fillers
   set snapshot [placement_snapshot]
   global_route -start_incremental
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin -diode_only
   legalize_changed $snapshot
+  filler_placement $fill_cells
+  global_connect
   set nets [touched_nets $snapshot]
   destroy_wires $nets
   global_route -end_incremental -allow_congestion
@@ -297,7 +302,7 @@ proc eco_repair_antennas {margin} {
 # The nets of the repairs and of the marker report lose their wires and are routed again. A net
 # that detailed routing lengthened can break the antenna rule again, so diodes go in before the
 # detailed route and again after it while check_antennas finds a net, each round with a detailed
-# route of its own. Fill and supply connections come last.
+# route of its own.
 proc eco_route {report drc_out fill_cells {end_iter 13} {antenna_rounds 2}} {
   lassign [marker_nets $report] markers nets
   set nets [lsort -unique [concat $nets $::eco_nets]]
@@ -309,18 +314,15 @@ proc eco_route {report drc_out fill_cells {end_iter 13} {antenna_rounds 2}} {
   global_route -end_incremental -allow_congestion
   set ::eco_open 0
   puts "nets routed again: [llength $nets]"
-  set nets [eco_repair_antennas 20]
+  set nets [eco_repair_antennas 20 $fill_cells]
   puts "antenna repair before routing: [llength $nets] nets routed again"
   set markers [eco_detailed_route $drc_out $end_iter]
 
   for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-    set nets [eco_repair_antennas 20]
+    set nets [eco_repair_antennas 20 $fill_cells]
     puts "antenna round $round: [llength $nets] nets routed again"
     set markers [eco_detailed_route $drc_out $end_iter]
   }
-
-  filler_placement $fill_cells
-  global_connect
   check_placement -verbose
   return $markers
 }
