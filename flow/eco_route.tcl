@@ -282,19 +282,27 @@ proc destroy_wires {nets} {
 }
 
 # Diodes on the nets that break the antenna rule, judged on their detailed wires where they have
-# them and on their global routes otherwise; the nets that get one lose their wires. Fill goes
-# back before the detailed route, which left thousands of markers on the routed partition
-# without it, since every routed wire was drawn beside it.
+# them and on their global routes otherwise; the nets that get one lose their wires. Note that
+# repair_antennas leaves wires drawn from the global route on every net that had none, which the
+# router then takes as routed (3,228 markers and DRT-1231 on the partition), so those wires are
+# destroyed again. Fill goes back before the detailed route, since every routed wire was drawn
+# beside it.
 proc eco_repair_antennas {margin fill_cells} {
   remove_fillers
   set snapshot [placement_snapshot]
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[routable $net] && [$net getWire] eq "NULL"} {
+      lappend unrouted $net
+    }
+  }
   global_route -start_incremental
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin -diode_only
   legalize_changed $snapshot
   filler_placement $fill_cells
   global_connect
   set nets [touched_nets $snapshot]
-  destroy_wires $nets
+  destroy_wires [concat $nets $unrouted]
   global_route -end_incremental -allow_congestion
   return $nets
 }
