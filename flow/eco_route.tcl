@@ -1,41 +1,5 @@
-# Routing ECO on a routed database: the nets that a repair touched and the nets named in the
-# router's marker report lose their wires and are routed again, globally and then in detail.
-# Every other wire is kept.
-
-# signal nets named as a source of a marker in a detailed-route report
-proc marker_nets {report} {
-  set block [ord::get_db_block]
-  set names {}
-  set markers 0
-  set fh [open $report r]
-  while {[gets $fh line] >= 0} {
-    if {[string match "*violation type:*" $line]} {
-      incr markers
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} {
-      continue
-    }
-    foreach token [split [string trim $srcs] " "] {
-      if {[string match "net:*" $token]} {
-        lappend names [string map {\\ ""} [string range $token 4 end]]
-      }
-    }
-  }
-  close $fh
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "marker report names net $name, which the database does not hold"
-    }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    lappend nets $net
-  }
-  puts "marker report $report: $markers markers, [llength $nets] signal nets to route again"
-  return [list $markers $nets]
-}
+# Routing ECO on a routed database: the nets that a repair touched lose their wires and are
+# routed again, globally and then in detail. Every other wire is kept.
 
 # cell, place and orientation of every instance, and the pins of every net, to find what a
 # repair changed
@@ -256,7 +220,11 @@ proc eco_detailed_route {drc_out end_iter} {
     lappend held $net [hold_net $net $net_patches]
   }
   puts "clock-rule nets held: [expr {[llength $held] / 2}]"
-  detailed_route -output_drc $drc_out -save_guide_updates -verbose 1 -droute_end_iter $end_iter
+
+  # pin_access reads the design afresh into the router, which otherwise keeps its own copy from
+  # an earlier detailed route in the session, with the held nets of that round
+  pin_access
+  detailed_route -no_pin_access -output_drc $drc_out -save_guide_updates -verbose 1 -droute_end_iter $end_iter
   foreach {net entry} $held {
     release_net $net $entry
   }
@@ -307,21 +275,21 @@ proc eco_repair_antennas {margin fill_cells} {
   return $nets
 }
 
-# The nets of the repairs and of the marker report lose their wires and are routed again. A net
-# that detailed routing lengthened can break the antenna rule again, so diodes go in before the
-# detailed route and again after it while check_antennas finds a net, each round with a detailed
-# route of its own.
-proc eco_route {report drc_out fill_cells {end_iter 13} {antenna_rounds 2}} {
-  lassign [marker_nets $report] markers nets
-  set nets [lsort -unique [concat $nets $::eco_nets]]
+# The nets of the repairs lose their wires and are routed again. A net that detailed routing
+# lengthened can break the antenna rule again, so diodes go in before the detailed route and
+# again after it while check_antennas finds a net, each round with a detailed route of its own.
+# The route stage's markers need no list: the router checks every wire in its first passes and
+# repairs what it finds. Run 014's one marker (clk beside scan_in[5] at their ports) broke only
+# the clock rule's spacing, and routing clk again there left a marker that no pass removed.
+proc eco_route {drc_out fill_cells {end_iter 13} {antenna_rounds 2}} {
   if {!$::eco_open} {
     global_route -start_incremental
     remove_fillers
   }
-  destroy_wires $nets
+  destroy_wires $::eco_nets
   global_route -end_incremental -allow_congestion
   set ::eco_open 0
-  puts "nets routed again: [llength $nets]"
+  puts "nets routed again: [llength $::eco_nets]"
   set nets [eco_repair_antennas 20 $fill_cells]
   puts "antenna repair before routing: [llength $nets] nets routed again"
   set markers [eco_detailed_route $drc_out $end_iter]

@@ -20,7 +20,7 @@ report_stage routed
 # route (a clock gate's enable reached 0.18 pF and a 2.6 ns slew), so slew and capacitance
 # come first.
 eco_repair_timing 0.1 0.05
-eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt $fill_cells
+eco_route $build_dir/reports/eco_drc.rpt $fill_cells
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 write_db $build_dir/final.odb

@@ -15,7 +15,7 @@ read_corner_spefs $build_dir/reports/routed.spef
 report_stage routed
 
 eco_repair_timing 0.1 0.05
-eco_route $build_dir/reports/route_drc.rpt $build_dir/reports/eco_drc.rpt $fill_cells
+eco_route $build_dir/reports/eco_drc.rpt $fill_cells
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 write_db $build_dir/final.odb
