@@ -118,9 +118,7 @@ proc wire_patches {def_path} {
     if {[string match "END NETS*" $line]} {
       break
     }
-    if {[regexp {^\s*- (\S+)} $line -> name]} {
-      set name [string map {\\ ""} $name]
-    }
+    regexp {^\s*- (\S+)} $line -> name
     set pattern {(?:ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+)? \( (\S+) (\S+)(?: \S+)? \) RECT \( (\S+) (\S+) (\S+) (\S+) \)}
     if {[regexp $pattern $line -> layer x y x1 y1 x2 y2]} {
       dict lappend patches $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
@@ -240,6 +238,23 @@ proc read_file {path} {
   return $text
 }
 
+# signal nets named as a source of a marker in a detailed-route report
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read_file $report]] {
+    foreach token [split [string trim $sources] " "] {
+      if {[string match "net:*" $token]} {
+        set net [$block findNet [string range $token 4 end]]
+        if {[routable $net]} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -276,12 +291,13 @@ proc eco_repair_antennas {margin fill_cells} {
 }
 
 # The nets of the repairs lose their wires and are routed again. A net that detailed routing
-# lengthened can break the antenna rule again, so diodes go in before the detailed route and
-# again after it while check_antennas finds a net, each round with a detailed route of its own.
-# The route stage's markers need no list: the router checks every wire in its first passes and
-# repairs what it finds. Run 014's one marker (clk beside scan_in[5] at their ports) broke only
-# the clock rule's spacing, and routing clk again there left a marker that no pass removed.
-proc eco_route {drc_out fill_cells {end_iter 13} {antenna_rounds 2}} {
+# lengthened can break the antenna rule again, and a few markers can outlast every pass, so
+# each later round puts in diodes while check_antennas finds a net and routes the nets of the
+# markers again from scratch, with a detailed route of its own. The route stage's markers need
+# no list: the router checks every wire in its first passes and repairs what it finds. Run
+# 014's one marker (clk beside scan_in[5] at their ports) broke only the clock rule's spacing,
+# and routing clk again there left a marker that no pass removed.
+proc eco_route {drc_out fill_cells {end_iter 13} {rounds 2}} {
   if {!$::eco_open} {
     global_route -start_incremental
     remove_fillers
@@ -294,9 +310,15 @@ proc eco_route {drc_out fill_cells {end_iter 13} {antenna_rounds 2}} {
   puts "antenna repair before routing: [llength $nets] nets routed again"
   set markers [eco_detailed_route $drc_out $end_iter]
 
-  for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-    set nets [eco_repair_antennas 20 $fill_cells]
-    puts "antenna round $round: [llength $nets] nets routed again"
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set antenna_nets [check_antennas]
+    if {$markers == 0 && $antenna_nets == 0} {
+      break
+    }
+    set nets [marker_nets $drc_out]
+    destroy_wires $nets
+    set diode_nets [eco_repair_antennas 20 $fill_cells]
+    puts "round $round: [llength $nets] marker nets and [llength $diode_nets] antenna nets routed again"
     set markers [eco_detailed_route $drc_out $end_iter]
   }
   check_placement -verbose
