@@ -136,9 +136,11 @@ proc wire_patches {def_path} {
 # them open in run 012. Meanwhile the wire is detached, since the router rewrites every wire of
 # a regular net, and the guides are kept aside (the router stops on a special net's guides,
 # DRT-0218). The pins are disconnected too, since the router crashes writing access points for
-# a special net's pins, and the rule is lifted, so that the copied shapes are checked at their
-# drawn width with the technology's rules. Wire shapes are copied as stripes, which the router
-# reads with flush ends; with no shape type it extends each end by half the width.
+# a special net's pins. The router keeps only the technology's spacing from special wiring, so
+# new wires can come closer to a held net than its rule allows (13 places from 216 to 398 nm,
+# against 420, on the partition of run 014), with the rule left on the net or lifted alike.
+# Wire shapes are copied as stripes, which the router reads with flush ends; with no shape type
+# it extends each end by half the width.
 proc hold_net {net patches} {
   set guides {}
   foreach guide [$net getGuides] {
@@ -179,17 +181,14 @@ proc hold_net {net patches} {
   foreach iterm $iterms {
     $iterm disconnect
   }
-  set rule [$net getNonDefaultRule]
-  $net setNonDefaultRule NULL
   $net setSpecial
-  return [list $wire $guides $iterms $rule]
+  return [list $wire $guides $iterms]
 }
 
 proc release_net {net held} {
-  lassign $held wire guides iterms rule
+  lassign $held wire guides iterms
   $net destroySWires
   $net clearSpecial
-  $net setNonDefaultRule $rule
   foreach iterm $iterms {
     $iterm connect $net
   }
