@@ -71,8 +71,10 @@ foreach {low high} [list [$die yMin] [expr {round($band_low * $dbu)}] \
 
 # Control-pin fields: no cell in the band within five rows of a partition's south-field pins,
 # and 10 um beyond them on each side, so that the top's wires reach those pins on straight
-# tracks. The branch buffers and diodes of the global-route stage stand beyond this strip.
-set field_depth [expr {5 * $row_height}]
+# tracks. The seven rows beyond that strip are kept for the field's branch buffers and diodes,
+# which the global-route stage places there after opening them: in run 015's first trial a
+# clock-tree buffer placed among them took 23 of the route's 63 markers.
+set field_depth [expr {12 * $row_height}]
 set field_margin 10.0
 foreach partition $partitions {
   set inst [$block findInst $partition]

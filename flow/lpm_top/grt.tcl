@@ -14,6 +14,28 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set step [expr {round($row_height * $dbu)}]
 set field_steps 6
+
+# the rows beyond each field's clear strip open for the branch buffers and diodes
+set strip [expr {5 * $step}]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set edge_above 0
+  foreach partition [instances_of lpm_level] {
+    if {[[[$block findInst $partition] getBBox] yMin] == $y1} {
+      set edge_above 1
+    }
+  }
+  odb::dbBlockage_destroy $blockage
+  if {$edge_above} {
+    odb::dbBlockage_create $block $x0 [expr {$y1 - $strip}] $x1 $y1
+  } else {
+    odb::dbBlockage_create $block $x0 $y0 $x1 [expr {$y0 + $strip}]
+  }
+}
 set branch_buffers 0
 set branch_ties 0
 foreach net [$block getNets] {
