@@ -375,22 +375,33 @@ Each supply strap and via must carry, at 1.25 times the peak current, no more th
 Window depth and cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The window depth W is the design's sizing parameter. Each entry holds an 11-bit address, a 64-bit codeword and a valid bit, with an address comparator for merges and a share of the retire select, roughly 170 cells (estimate). The plan was 16 entries, and 8 to 32 are accepted. The lower bound keeps one node write per cycle flowing into one level, since a credit returns about six cycles after the walker spends it (estimate). Throughput does not depend on W, because lookups do not wait for the window. The build currently uses W = 32, readable in ``PARAM``. W is set after the first synthesis to bring the partition nearest 16,000 cells, and no logic is added to reach a size.
+The window depth W is the design's sizing parameter. Each entry holds an 11-bit address, a 64-bit codeword and a valid bit, with an address comparator for merges and a share of the retire select, roughly 170 cells (estimate). The plan was 16 entries, and 8 to 32 are accepted. The lower bound keeps one node write per cycle flowing into one level, since a credit returns about six cycles after the walker spends it (estimate). Throughput does not depend on W, because lookups do not wait for the window. The build currently uses W = 32, readable in ``PARAM``. W was set after the first synthesis to bring the partition nearest 16,000 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cells planned
+     - after synthesis
+     - placed on the final database
      - ``cells`` in the limits
    * - ``lpm_level``
      - 16,000
+     - 9,980
+     - 16,449
      - 32,000
    * - ``lpm_top`` (own cells)
      - 13,000
+     - 18,271
+     - 24,842
      - 26,000
+   * - engine (four partitions and the top)
+     - 77,000
+     - 58,191
+     - 90,638
+     -
 
-The planned sizes are estimates, 29,000 unique cells and 77,000 as placed. Synthesis settings alone move them by half, so the locked ``cells`` figure is twice the estimate. The size is held by the choice of W, by the utilization and by the outline fixed at RTL freeze.
+The planned sizes were estimates. The design is what the table's measured columns give, from run 014 (commit f7be3a8): cells after synthesis without ABC's buffers, and standard cells as placed on the routed database, fill left out and antenna diodes (209 in each partition, 923 at the top) and tie cells (425 and 176) counted. W is at its maximum of 32, so the partition cannot be brought nearer its plan, and no logic is added to reach a size. The top's own logic is above its plan, mostly in the fence table's 256 versions and fence bits. The placed engine is 90,638 standard cells with 18 SRAMs, against the statement's 77,000. Placement adds about 65% to the partition's synthesized count (the clock tree, repair buffers, scan, ties and diodes) and 36% to the top's. The locked ``cells`` figure is twice the plan, and the outline was fixed at RTL freeze.
 
 Protocol models
 ---------------

@@ -53,3 +53,13 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 014-fence-stage-and-corner-rc,f7be3a8 flow a3825b1 RTL,lpm_top,global_route_trial_run013_partition_old_fence,-0.242,-6.76,0.051,0,,400817
 014-fence-stage-and-corner-rc,f7be3a8,lpm_top,global_route_trial_run013_partition,0.318,0,0.093,0,,397775
 014-fence-stage-and-corner-rc,f7be3a8,lpm_top,global_route,0.315,0,0.063,0,,398299
+015-pin-field-and-eco,ba83618 on run 014's partition,lpm_level,eco_signoff_only_without_drc,0.072,,0.027,,0,
+015-pin-field-and-eco,3bf2c68,lpm_level,place,0.167,0,-0.581,,,312463
+015-pin-field-and-eco,3bf2c68,lpm_level,global_route,0.121,0,0.143,0,,374140
+015-pin-field-and-eco,3bf2c68 with max_wire_um 400,lpm_level,global_route_trial,0.019,0,0.140,0,,390481
+015-pin-field-and-eco,3bf2c68,lpm_top,place_trial_on_abstract,0.309,0,-0.923,,,371930
+015-pin-field-and-eco,3bf2c68,lpm_top,global_route_trial_on_abstract,-0.813,-0.81,0.072,0,,400424
+015-pin-field-and-eco,3bf2c68,lpm_top,detailed_route_trial_on_abstract_10_passes,,,,,63,
+015-pin-field-and-eco,b1381f3,lpm_top,global_route_trial2_on_abstract,-0.876,-0.88,0.055,0,,401340
+015-pin-field-and-eco,b1381f3,lpm_top,detailed_route_trial2_on_abstract_10_passes,,,,,2,
+015-pin-field-and-eco,3bf2c68,lpm_level,detailed_route_14_passes,,,,,80,

@@ -1,0 +1,538 @@
+Runs
+====
+
+Each run that decided something has its record in this folder (NNN-name.rst), and runs.csv holds one row per stage reached (WNS, TNS, hold, overflow, DRC count, area). The table below lists every row with its stage in words. Slack is at the slow corner with 5% derates and 0.25 ns uncertainty, hold at the fast corner, and areas are standard-cell areas. Figures before detailed routing are read with placement or global-route parasitics and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001-level-first-placement
+     - uncommitted
+     - lpm_level
+     - place
+     - -5.005
+     - -1391.45
+     - -0.591
+     -  
+     -  
+     - 300,318
+   * - 002-level-outline
+     - uncommitted
+     - lpm_level
+     - place
+     - -3.631
+     - -801.80
+     - -0.556
+     -  
+     -  
+     - 318,458
+   * - 003-level-registered-bist-select
+     - d3db1da
+     - lpm_level
+     - place
+     - +0.134
+     - 0
+     - -0.567
+     -  
+     -  
+     - 305,160
+   * - 004-top-placement
+     - d3db1da
+     - lpm_top
+     - place
+     - +0.098
+     - 0
+     - -0.701
+     -  
+     -  
+     - 361,042
+   * - 005-level-clock-tree
+     - uncommitted
+     - lpm_level
+     - cts
+     - +0.059
+     - 0
+     - +0.037
+     -  
+     -  
+     - 366,694
+   * - 006-level-route
+     - uncommitted
+     - lpm_level
+     - global route
+     - -0.209
+     - -0.97
+     - +0.048
+     - 0
+     -  
+     - 368,359
+   * - 006-level-route
+     - uncommitted
+     - lpm_level
+     - detailed route, first pass (stopped)
+     - -0.209
+     - -0.97
+     - +0.048
+     - 0
+     - 27,479 markers
+     - 368,359
+   * - 007-window-depth
+     - d3db1da
+     - lpm_level
+     - synth
+     -  
+     -  
+     -  
+     -  
+     -  
+     - 234,812
+   * - 008-level-outline-and-pins
+     - bb358fa
+     - lpm_level
+     - global route
+     - +0.023
+     - 0
+     - +0.013
+     - 0
+     -  
+     - 347,543
+   * - 008-level-outline-and-pins
+     - bb358fa
+     - lpm_level
+     - detailed route, ninth pass (stopped)
+     - +0.023
+     - 0
+     - +0.013
+     - 0
+     - 130 markers
+     - 347,543
+   * - 008-level-outline-and-pins
+     - 5aa53fd
+     - lpm_level
+     - global route
+     - +0.066
+     - 0
+     - +0.050
+     - 0
+     -  
+     - 348,227
+   * - 009-top-route
+     - 1232763
+     - lpm_top
+     - global route
+     - -2.231
+     - -130.78
+     - +0.058
+     - 0
+     -  
+     - 386,473
+   * - 010-top-walker-register
+     - 95568d1
+     - lpm_top
+     - global route
+     - -4.165
+     - -341.44
+     - +0.083
+     - 0
+     -  
+     - 387,612
+   * - 010-top-walker-register
+     - 95568d1 + second repair round
+     - lpm_top
+     - global route, trial
+     - +0.047
+     - 0
+     - +0.083
+     - 0
+     -  
+     - 388,002
+   * - 011-first-full-pass
+     - 5aa53fd flow, 642c7f5 route stage
+     - lpm_level
+     - detailed route, 14 passes
+     -  
+     -  
+     -  
+     -  
+     - 16 markers
+     -  
+   * - 011-first-full-pass
+     - 0fa39a3
+     - lpm_level
+     - final, flow
+     - -0.774
+     - -7.57
+     - -0.019
+     -  
+     - 16 markers
+     - 348,358
+   * - 011-first-full-pass
+     - 0fa39a3
+     - lpm_level
+     - ``signoff run --record``, FAIL
+     - -1.342
+     -  
+     - -0.043
+     -  
+     - 2 DRC, 3 LVS shorts
+     - 348,358
+   * - 011-first-full-pass
+     - 8ff6a41
+     - lpm_level
+     - ``signoff run``, OPEN
+     - -1.342
+     -  
+     - -0.043
+     -  
+     - 2 DRC, 3 LVS shorts
+     - 348,358
+   * - 011-first-full-pass
+     - 642c7f5 route stage
+     - lpm_top
+     - detailed route, eleventh pass (stopped with the session)
+     -  
+     -  
+     -  
+     -  
+     - 990 markers
+     -  
+   * - 012-eco-and-top
+     - b17dda7
+     - lpm_level
+     - ECO, first form: repair and 14 passes
+     - -0.129
+     - -0.31
+     - -0.185
+     -  
+     - 3 markers
+     -  
+   * - 012-eco-and-top
+     - b17dda7
+     - lpm_level
+     - ``signoff run`` on the first form, FAIL (235 clock nets open)
+     - -0.515
+     -  
+     - -0.131
+     -  
+     - 365 DRC
+     - 351,540
+   * - 012-eco-and-top
+     - 49be680
+     - lpm_level
+     - ``signoff run --record`` on run 011's final database, OPEN
+     - -1.342
+     -  
+     - -0.043
+     -  
+     - 2 DRC, 3 LVS shorts
+     - 348,358
+   * - 012-eco-and-top
+     - b17dda7
+     - lpm_top
+     - detailed route, 10 passes
+     -  
+     -  
+     -  
+     -  
+     - 1,797 markers
+     -  
+   * - 012-eco-and-top
+     - b17dda7
+     - lpm_top
+     - final, flow
+     - -0.657
+     - -52.34
+     - +0.082
+     -  
+     - 1,797 markers
+     -  
+   * - 012-eco-and-top
+     - 49be680
+     - lpm_top
+     - ``signoff run --record``, FAIL (drc stopped out of memory)
+     - -1.283
+     -  
+     - met
+     -  
+     - 497 shorts
+     -  
+   * - 013-wire-estimates-and-grid
+     - bd3a3fd
+     - lpm_top
+     - ``signoff run --record`` on run 012's database, FAIL (drc stopped out of memory)
+     - -1.283
+     -  
+     - +0.084
+     -  
+     - 93 LVS shorts
+     - 388,111
+   * - 013-wire-estimates-and-grid
+     - 1dbcfab
+     - lpm_level
+     - global route
+     - -0.021
+     - -0.02
+     - +0.097
+     - 0
+     -  
+     - 356,660
+   * - 013-wire-estimates-and-grid
+     - 1dbcfab
+     - lpm_level
+     - detailed route, 14 passes
+     -  
+     -  
+     -  
+     -  
+     - 40 markers
+     -  
+   * - 013-wire-estimates-and-grid
+     - 1dbcfab
+     - lpm_level
+     - final, flow
+     - +0.088
+     - 0
+     - -0.005
+     -  
+     - 40 markers
+     - 356,747
+   * - 013-wire-estimates-and-grid
+     - 1dbcfab
+     - lpm_level
+     - ``signoff run --record``, FAIL (a pending row matched nothing)
+     - -0.176
+     -  
+     - -0.035
+     -  
+     - 6 DRC, 8 LVS shorts
+     - 356,747
+   * - 013-wire-estimates-and-grid
+     - 9cac783
+     - lpm_top
+     - place
+     - -0.019
+     - -0.02
+     - -0.666
+     -  
+     -  
+     - 368,140
+   * - 013-wire-estimates-and-grid
+     - 9cac783
+     - lpm_top
+     - cts
+     - +0.069
+     - 0
+     - +0.051
+     -  
+     -  
+     - 386,347
+   * - 013-wire-estimates-and-grid
+     - 9cac783
+     - lpm_top
+     - global route
+     - -0.334
+     - -7.92
+     - +0.059
+     - 0
+     -  
+     - 397,640
+   * - 013-wire-estimates-and-grid
+     - 9cac783
+     - lpm_top
+     - detailed route, 10 passes
+     -  
+     -  
+     -  
+     -  
+     - 383 markers
+     -  
+   * - 013-wire-estimates-and-grid
+     - 9cac783
+     - lpm_top
+     - final, flow
+     - -0.055
+     - -0.11
+     - +0.037
+     -  
+     - 383 markers
+     - 397,810
+   * - 013-wire-estimates-and-grid
+     - 9cac783
+     - lpm_top
+     - ``signoff run --only``, every layout check but drc
+     - -0.543
+     -  
+     - +0.047
+     -  
+     - 29 LVS shorts
+     - 397,810
+   * - 014-fence-stage-and-corner-rc
+     - f7be3a8
+     - lpm_level
+     - global route
+     - +0.054
+     - 0
+     - +0.106
+     - 0
+     -  
+     - 373,151
+   * - 014-fence-stage-and-corner-rc
+     - f7be3a8
+     - lpm_level
+     - detailed route, 14 passes
+     -  
+     -  
+     -  
+     -  
+     - 1 marker
+     -  
+   * - 014-fence-stage-and-corner-rc
+     - f7be3a8
+     - lpm_level
+     - final, flow (sign-off's corner capacitance)
+     - -0.279
+     - -0.28
+     - +0.011
+     -  
+     - 1 marker
+     - 373,277
+   * - 014-fence-stage-and-corner-rc
+     - f7be3a8
+     - lpm_level
+     - ``signoff run --only``, every check but drc, FAIL (three pending rows matched nothing)
+     - -0.279
+     -  
+     - +0.011
+     -  
+     - routing and LVS clean
+     - 373,277
+   * - 014-fence-stage-and-corner-rc
+     - f7be3a8 flow, a3825b1 RTL
+     - lpm_top
+     - global route, trial on run 013's partition, old fence table
+     - -0.242
+     - -6.76
+     - +0.051
+     - 0
+     -  
+     - 400,817
+   * - 014-fence-stage-and-corner-rc
+     - f7be3a8
+     - lpm_top
+     - global route, trial on run 013's partition
+     - +0.318
+     - 0
+     - +0.093
+     - 0
+     -  
+     - 397,775
+   * - 014-fence-stage-and-corner-rc
+     - f7be3a8
+     - lpm_top
+     - global route, on run 014's partition
+     - +0.315
+     - 0
+     - +0.063
+     - 0
+     -  
+     - 398,299
+   * - 015-pin-field-and-eco
+     - ba83618, on run 014's database
+     - lpm_level
+     - ECO stage, ``signoff run --only routing,antenna,lvs,slack,electrical,parasitics``
+     - +0.072
+     -  
+     - +0.027
+     -  
+     - routing and LVS clean, no antenna net
+     -  
+   * - 015-pin-field-and-eco
+     - 3bf2c68
+     - lpm_level
+     - place
+     - +0.167
+     - 0
+     - -0.581
+     -  
+     -  
+     - 312,463
+   * - 015-pin-field-and-eco
+     - 3bf2c68
+     - lpm_level
+     - global route
+     - +0.121
+     - 0
+     - +0.143
+     - 0
+     -  
+     - 374,140
+   * - 015-pin-field-and-eco
+     - 3bf2c68, 400 um wire cap
+     - lpm_level
+     - global route, trial (not adopted)
+     - +0.019
+     - 0
+     - +0.140
+     - 0
+     -  
+     - 390,481
+   * - 015-pin-field-and-eco
+     - 3bf2c68
+     - lpm_top
+     - global route, trial on the partition's abstract
+     - -0.813
+     - -0.81
+     - +0.072
+     - 0
+     -  
+     - 400,424
+   * - 015-pin-field-and-eco
+     - 3bf2c68
+     - lpm_top
+     - detailed route, 10 passes, trial on the partition's abstract
+     -  
+     -  
+     -  
+     -  
+     - 63 markers
+     -  
+   * - 015-pin-field-and-eco
+     - b1381f3
+     - lpm_top
+     - global route, second trial on the partition's abstract
+     - -0.876
+     - -0.88
+     - +0.055
+     - 0
+     -  
+     - 401,340
+   * - 015-pin-field-and-eco
+     - b1381f3
+     - lpm_top
+     - detailed route, 10 passes, second trial on the partition's abstract
+     -  
+     -  
+     -  
+     -  
+     - 2 markers
+     -  
+   * - 015-pin-field-and-eco
+     - 3bf2c68
+     - lpm_level
+     - detailed route, 14 passes (4 h 45 min)
+     -  
+     -  
+     -  
+     -  
+     - 80 markers
+     -  
