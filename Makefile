@@ -141,7 +141,7 @@ build/lpm_level/stamps/route: build/lpm_level/global_route.odb $(PARTITION_TCL) 
 build/lpm_level/routed.odb: build/lpm_level/stamps/route
 	$(call openroad_stage,lpm_level,route)
 
-# the markers that detailed routing left, routed again, then extraction
+# repair on the extracted routed wires, the touched nets routed again, then extraction
 build/lpm_level/stamps/eco: build/lpm_level/routed.odb $(PARTITION_TCL) flow/eco_route.tcl flow/extract_routed.tcl \
     flow/lpm_level/eco.tcl constraints/lpm_level/func.sdc FORCE
 	$(stamp)

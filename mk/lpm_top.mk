@@ -30,7 +30,7 @@ build/lpm_top/stamps/route: build/lpm_top/global_route.odb $(TOP_TCL) $(TOP_SDC)
 build/lpm_top/routed.odb: build/lpm_top/stamps/route
 	$(call openroad_stage,lpm_top,route)
 
-# the markers that detailed routing left, routed again, then extraction
+# repair on the extracted routed wires, the touched nets routed again, then extraction
 build/lpm_top/stamps/eco: build/lpm_top/routed.odb $(TOP_TCL) $(TOP_SDC) flow/eco_route.tcl flow/extract_routed.tcl \
     flow/lpm_top/eco.tcl FORCE
 	$(stamp)
