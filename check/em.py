@@ -2,6 +2,7 @@ import argparse
 import collections
 import csv
 import glob
+import hashlib
 import os
 import re
 import subprocess
@@ -207,9 +208,6 @@ def check(ir_dir, shapes, lef, report_path=None):
         misses.append(f"{len(unknown)} grid resistors lie on no supply wire or via, first {unknown[0]}")
     for line in lines:
         print(line)
-    if report_path:
-        with open(report_path, "w") as stream:
-            stream.write("\n".join(lines + unknown) + "\n")
     for miss in misses:
         print(f"MISS {miss}")
 
@@ -217,11 +215,23 @@ def check(ir_dir, shapes, lef, report_path=None):
     layer = next((name for name, entry in worst.items() if entry is top), "none")
     summary = (f"em: {sum(judged.values())} segments and vias at {PEAK_SCALE:g} x peak, worst {layer} at "
                f"{100 * top[0]:.1f}% of {100 * DERATE:.0f}% of the LEF limit" if top else "em: nothing judged")
-    if misses or not top:
-        print(f"FAIL {summary}")
-        return 1
-    print(f"PASS {summary}")
-    return 0
+    verdict = f"{'FAIL' if misses or not top else 'PASS'} {summary}"
+
+    # the digests tie the report to the sign-off run whose current files it judged
+    if report_path:
+        digests = [f"current {net} sha256 {sha256(path)}" for net, path in sorted(nets.items())]
+        with open(report_path, "w") as stream:
+            stream.write("\n".join(digests + lines + unknown + [f"MISS {miss}" for miss in misses] + [verdict]) + "\n")
+    print(verdict)
+    return 1 if misses or not top else 0
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def dump_shapes(odb, shapes):
@@ -294,6 +304,8 @@ def main():
                                                       "sg13g2_tech.lef"))
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
+    if arguments.report and os.path.exists(arguments.report):
+        os.remove(arguments.report)
     if not os.path.isfile(arguments.lef):
         print(f"FAIL em: technology LEF {arguments.lef} is missing")
         return 1
