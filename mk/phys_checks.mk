@@ -18,7 +18,8 @@ define phys_check
 endef
 
 .PHONY: check-flat-timing check-clock-skew check-util-lpm_level check-em-lpm_level check-em-lpm_top \
-  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units phys-checks
+  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units phys-checks \
+  power-report power-report-lpm_level power-report-lpm_top
 
 # setup and hold read flat, every mode at both corners
 check-flat-timing:
@@ -84,9 +85,29 @@ check-taps:
 check-spef-units:
 	$(call phys_check,spef-units,$(CHECK_PYTHON) check/spef_units.py $(LEVEL_OUT)/parasitics $(TOP_OUT)/parasitics)
 
+# Supply report of each level from its sign-off folder and its em report. It reads the em reports
+# as they stand, so it runs after check-em-* and fails if their current files have changed since.
+POWER_RUN ?=
+power-report-lpm_level:
+	$(call phys_check,power-lpm_level,$(CHECK_PYTHON) check/power_report.py --level lpm_level \
+	  --signoff $(LEVEL_OUT) --em build/check/em-lpm_level.rpt --out build/check/power-lpm_level.rst \
+	  $(if $(POWER_RUN),--run "$(POWER_RUN)"))
+
+power-report-lpm_top:
+	$(call phys_check,power-lpm_top,$(CHECK_PYTHON) check/power_report.py --level lpm_top \
+	  --signoff $(TOP_OUT) --partition $(LEVEL_OUT) --em build/check/em-lpm_top.rpt \
+	  --out build/check/power-lpm_top.rst $(if $(POWER_RUN),--run "$(POWER_RUN)"))
+
+power-report:
+	@failed=0; \
+	for target in power-report-lpm_level power-report-lpm_top; do \
+	  $(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	exit $$failed
+
 # every check runs, and the target fails if one does
 PHYS_CHECKS := check-flat-timing check-clock-skew check-util-lpm_level check-em-lpm_level check-em-lpm_top \
-  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units
+  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units power-report
 phys-checks:
 	@failed=""; \
 	for target in $(PHYS_CHECKS); do \
@@ -112,7 +133,7 @@ define phys_expect
 endef
 
 .PHONY: phys-checks-self-test selftest-flat selftest-util selftest-em selftest-clock-width selftest-tm2 \
-  selftest-taps selftest-spef-units
+  selftest-taps selftest-spef-units selftest-power-report
 
 $(PHYS_SELFTEST)/out/%/parasitics/slow_1p08V_125C.spef: FORCE
 	@mkdir -p $(PHYS_SELFTEST)
@@ -177,5 +198,38 @@ selftest-spef-units:
 	  --table $(PHYS_SELFTEST)/procs_changed.tcl $(LEVEL_OUT)/parasitics)
 	$(call phys_expect,fail,spef-units-missing,$(CHECK_PYTHON) check/spef_units.py $(PHYS_SELFTEST)/none)
 
+# The supply report on the hand-written folders of tests/cases/power_report must pass at both levels
+# and give the fixture's sum of VDD drops. Copies without the partition's VSS solution, without its
+# ir check, with the top's partitions drawing no current in its IR, or with a current file changed
+# after its em report must fail.
+POWER_CASES := tests/cases/power_report
+POWER_SELFTEST := $(PHYS_SELFTEST)/power
+POWER_REPORT := $(CHECK_PYTHON) check/power_report.py
+selftest-power-report:
+	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
+	$(call phys_expect,pass,power-report-level,$(POWER_REPORT) --level lpm_level --signoff $(POWER_CASES)/lpm_level \
+	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/level.rst)
+	$(call phys_expect,pass,power-report-top,$(POWER_REPORT) --level lpm_top --signoff $(POWER_CASES)/lpm_top \
+	  --partition $(POWER_CASES)/lpm_level --em $(POWER_CASES)/em-lpm_top.rpt --out $(POWER_SELFTEST)/top.rst)
+	@grep -q '^     - 0.4375$$' $(POWER_SELFTEST)/top.rst \
+	  || { echo "self-test power-report-top: the VDD sum at 1.25 x peak is not 0.4375%"; exit 1; }
+	@cp -r $(POWER_CASES)/lpm_level $(POWER_SELFTEST)/no_vss && rm $(POWER_SELFTEST)/no_vss/ir/VSS.tcl
+	$(call phys_expect,fail,power-report-no-vss,$(POWER_REPORT) --level lpm_level --signoff $(POWER_SELFTEST)/no_vss \
+	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/no_vss.rst)
+	@test ! -e $(POWER_SELFTEST)/no_vss.rst || { echo "self-test power-report-no-vss: a report was written"; exit 1; }
+	@cp -r $(POWER_CASES)/lpm_level $(POWER_SELFTEST)/no_ir
+	@$(CHECK_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; \
+	  json.dump(report, open(sys.argv[1], "w"))' $(POWER_SELFTEST)/no_ir/report.json
+	$(call phys_expect,fail,power-report-no-ir,$(POWER_REPORT) --level lpm_level --signoff $(POWER_SELFTEST)/no_ir \
+	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/no_ir.rst)
+	@cp -r $(POWER_CASES)/lpm_top $(POWER_SELFTEST)/unfed
+	@sed -i 's/"\(u_level[2-5]\)" "[^"]*"/"\1" "0.0"/g' $(POWER_SELFTEST)/unfed/ir/VDD.tcl $(POWER_SELFTEST)/unfed/ir/VSS.tcl
+	$(call phys_expect,fail,power-report-unfed,$(POWER_REPORT) --level lpm_top --signoff $(POWER_SELFTEST)/unfed \
+	  --partition $(POWER_CASES)/lpm_level --em $(POWER_CASES)/em-lpm_top.rpt --out $(POWER_SELFTEST)/unfed.rst)
+	@cp -r $(POWER_CASES)/lpm_level $(POWER_SELFTEST)/changed
+	@echo 'Metal5,10.0,300.0,Metal5,30.0,300.0,2.0e-4' >> $(POWER_SELFTEST)/changed/ir/VDD.current.csv
+	$(call phys_expect,fail,power-report-changed,$(POWER_REPORT) --level lpm_level --signoff $(POWER_SELFTEST)/changed \
+	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/changed.rst)
+
 phys-checks-self-test: selftest-util selftest-em selftest-clock-width selftest-tm2 selftest-taps selftest-flat \
-  selftest-spef-units
+  selftest-spef-units selftest-power-report
