@@ -372,6 +372,17 @@ Each supply strap and via must carry, at 1.25 times the peak current, no more th
      - 10 mA a cut
      - 4.8 mA a cut
 
+Supply reports
+~~~~~~~~~~~~~~
+
+The drop and current figures of a release are tabulated from the release run's own outputs and are not computed again. ``make power-report`` runs check/power_report.py on each level's sign-off folder and on the report that check/em.py wrote from the same run's current files, and writes one report per level. The release's reports are committed under runs/ with the run that made them.
+
+Each report gives the power of the peak window from sign-off's power check, and that power times 1.25. The window is set in the sign-off configuration from the bench's own figures: ``peak_start_ns`` to ``peak_end_ns`` of the partition bench's workload run (a lookup in every cycle, a node write offered in five of eight cycles while credits last, and the scrubs of the single errors that the image and the writes carry), and ``rebuild_start_ns`` to ``rebuild_end_ns`` of the top bench's (a rebuild under back-to-back lookups, with planted errors keeping the scrubs busy). The drop of each rail is sign-off's, judged against the level's share. The top's report adds the partition's drop to the top's on each rail, multiplies the sum by 1.25 and compares it with 2% of 1.2 V. The sum is formed only when the top's IR solution drew each partition's power from the partition's own run, and when that run signed off the GDS on which the top was built. The current density of each supply and via layer is check/em.py's worst figure at 1.25 times the peak current. The top's report also gives the place of every tap and the feed points of sign-off's IR solution that lie in it.
+
+The script writes no report, and fails, when a file, check, item or note that it reads is missing or cannot be parsed, or when the current files have changed since the em report was written. It writes the report and fails when a figure is over its limit or a condition above is not met.
+
+Some parts of the figures are estimates or are not judged. Power is computed at the typical corner, so leakage is that of 25 C. The SRAMs' currents are their Liberty models' access energies, drawn at their supply pins, and nothing inside a macro is solved. In the partition's own run its TopMetal1 pins are the ideal supply. At the top they are pin shapes inside the partition's abstract, which check/em.py does not judge, so the current density of the partition's TopMetal1 straps is judged at neither level.
+
 Window depth and cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
