@@ -198,6 +198,10 @@ The partition is a rectangle of 1679.04 x 740.88 um (1650 x 700 um in the plan).
 
 The control-pin field at the south end of the gap holds 140 pins: ``clk``, ``rst_n``, ``level_id`` (3), ``wr_`` (82), ``fence_`` (11), ``stat_`` (3), ``bist_`` (22) and ``scan_`` (17). They use the two vertical layers, Metal2 and Metal4, whose tracks are 0.48 um apart. The top reaches each pin on a straight wire in the pin's own track and needs a free track beside it for its vias, so the pins stand on every second track, 0.96 um apart. At that pitch one layer takes 1.04 pins per um and both layers 2.08, so the 140 pins need 67 um. The field is 90 um wide (the gap less 5 um at each side), with 93 places on each layer and 186 in all. The clock pin stands at the field's centre on Metal4 with 2 um clear on each side. The first floorplan put the same pins on every track in a 50 um field, 2.8 pins per um, and the top's detailed route of run 014 left 1,062 markers at three of its four fields. The floorplan check (``make check-lpm_level``) holds the field's pins to two tracks on each layer and the clock pin's clearance.
 
+The 75 lookup pins on each side stand on Metal3 at every second track, 0.84 um apart, in a 62 um group at the band's centre (339.26 to 401.42 um from the south edge). Each ``in_`` bit stands at exactly the height of the same ``out_`` bit, in the order of the lookup fields (``valid``, ``active``, ``key``, ``array``, ``best``, ``default``, ``subtree``, ``version``, ``tag``). Two partitions that face each other across the top's centre channel in the same orientation are then joined by straight Metal3 wires. With the lookup pins placed freely, each link bit of run 015 ran up or down the centre channel by 5 to 104 um (39 um at the median), and about 60 of them crossed the channel at the group's height on Metal2 and Metal4 beside the host bus.
+
+The supply straps on TopMetal1 bring via stacks down to the Metal1 rails in every row, which fill Metal2 to Metal4 across the strap's 4 um width. A cell under a strap can be reached only from the strap's sides. Every cell with a pin on a clock trunk (a net with the double rule) therefore stands at least 1 um clear of each strap, and is held there through the later stages. Run 015, with its clock root 4 um beside a VSS strap, left 80 route markers within 60 um of the root.
+
 The outline follows from the banks, the pin field and the utilization target. The banks and the gap need 2 × 784.48 + 100 = 1669 um of width, and with 5.04 um outside each bank the partition is 1679.04 um wide (3,498 sites). The first floorplan was 1650.24 um wide with a 60 um gap. The four banks cover 600,400 um\ :sup:`2`. An estimated 16,000 cells of about 20 um\ :sup:`2` each, with scan, clock tree and repair buffers, give 320,000 um\ :sup:`2` of cells, which need 571,000 um\ :sup:`2` of core beside the banks at 56% utilization. The total of about 1,171,000 um\ :sup:`2` would be 710 um high. The plan rounds the height down to 700 um, which leaves 554,600 um\ :sup:`2` beside the banks, 57.7% at the estimate. The synthesized partition is smaller than the estimate. A first trial at 684.18 um (181 rows) gave 57.7% at placement but 69.7% after the tree, ties and repair, and did not route. The current floorplan is 740.88 um high (196 rows, a band of 358.2 um), 1,243,966 um\ :sup:`2` against the outline goal of 1,267,000 um\ :sup:`2` that was set at RTL freeze. Run 014, on the first width, grew from 312,213 um\ :sup:`2` of cells at placement to 373,277 um\ :sup:`2` routed (19.6%). On the present outline the same cells give 48.6% at placement and about 58% routed. Utilization is standard-cell area, without fill and decap, over core area less macro area, measured on the final routed database.
 
 Top
@@ -205,7 +209,7 @@ Top
 
 The top is 3.478 x 1.860 mm in the current floorplan (3.42 x 1.74 mm in the plan, with 700 um partitions), 6,467,600 um\ :sup:`2` against the outline goal of 6,545,000 um\ :sup:`2`. The partitions stand in two rows of two on either side of a central band 302.4 um high (80 rows), which holds the top's logic at about half of its free area. The north row holds ``u_level2`` (west) and ``u_level3`` (east), placed R0 with their south-edge control pins facing the band. The south row holds ``u_level5`` (west) and ``u_level4`` (east), placed R180. Their control pins then face the band as well, and their ``in_`` pins are on the east side. The width is 2 × 1679.04 um of partitions, one 39.84 um centre channel and two 39.84 um margins, 3477.6 um. The height is 2 × 740.88 um of partitions, the 302.4 um band and two 37.8 um margins, 1859.76 um.
 
-In front of each partition's control-pin field the top places no cell within five rows (18.9 um) of the partition's edge, over the field and 10 um beyond it on each side. The top's wires then reach the field's pins straight on their tracks. The branch buffers that drive the ``wr_`` broadcast into each partition and the antenna diodes at its inputs stand one row beyond that strip. The top's clock pins stand apart, with 2 um clear on each side: ``clk`` at the middle of the centre channel's north end on Metal4, and ``pclk`` at the middle of the band's west edge on Metal3.
+In front of each partition's control-pin field the top places no cell within five rows (18.9 um) of the partition's edge, over the field and 10 um beyond it on each side. The top's wires then reach the field's pins straight on their tracks. The branch buffers that drive the ``wr_`` broadcast into each partition and the antenna diodes at its inputs stand one row beyond that strip. The top's clock pins stand apart, with 2 um clear on each side: ``clk`` at the middle of the centre channel's north end on Metal4, and ``pclk`` at the middle of the band's west edge on Metal3. The 69 north pins (``host_valid``, ``host_data``, ``host_ready`` and ``rst_n``) take every track of the centre channel outside the clock pin's clear strip, 0.48 um apart, alternately on Metal2 and Metal4. Each vertical layer then carries at most 35 of them down the channel, at twice the track pitch.
 
 The lookup follows the rows. It leaves the root table at the band's west end, runs up the west margin into ``u_level2``, east across the centre channel into ``u_level3``, down the east margin into ``u_level4``, west across the centre channel into ``u_level5`` and out of its west side. The result bus then runs up the west margin and east along the band to the next-hop table at the band's east end, and ``res_`` leaves on the east edge. The walker and the fence table sit at the band's centre, where the ``wr_`` broadcast and the fence requests reach all four partitions over similar distances. The BIST controller and the APB registers sit near the band's west end, beside the ``apb_`` pins. The lookup bus between levels is 75 bits wide, and a 40 um margin offers about 83 tracks on each of Metal2 and Metal4.
 

@@ -254,6 +254,33 @@ if {$clear_misses == 0} {
   pass "clock pins [join $clock_pins {, }] with 2 um clear on their edges"
 }
 
+# lookup links: every in_ bit at the height of its out_ bit
+if {$level eq "lpm_level"} {
+  set heights {}
+  foreach pin $edge_pins {
+    lassign $pin name side pin_layer position
+    if {[regexp {^(in|out)_(.*)$} $name -> direction bit]} {
+      dict set heights $bit $direction $position
+    }
+  }
+  set link_misses 0
+  dict for {bit ends} $heights {
+    if {![dict exists $ends in] || ![dict exists $ends out]} {
+      miss "lookup bit $bit has no in_ or no out_ pin"
+      incr link_misses
+    } elseif {[dict get $ends in] != [dict get $ends out]} {
+      incr link_misses
+      if {$link_misses <= 10} {
+        miss [format "in_%s and out_%s stand %.2f um apart in height" $bit $bit \
+          [um [expr {abs([dict get $ends in] - [dict get $ends out])}]]]
+      }
+    }
+  }
+  if {$link_misses == 0} {
+    pass "[dict size $heights] lookup bits with in_ and out_ at one height"
+  }
+}
+
 # keep-outs: no standard cell under a macro or within the flow's keep-out around it
 set halo_x [expr {round($keepout_x * $dbu) - 1}]
 set halo_y [expr {round($keepout_y * $dbu) - 1}]

@@ -112,6 +112,51 @@ proc repair_design_margins {} {
   }
 }
 
+# Setup repair can string buffers one behind the other on a net and then leave the path
+# failing: run 016's partition had 17 sg13g2_buf_1 in series, each driving only the next, about
+# 2 ns on a P3 path into out_array[0]. Every such chain of three or more rebuffer cells is
+# removed and the path repaired again without buffering. Returns the number removed.
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+  set block [ord::get_db_block]
+  set next {}
+  set has_previous {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+  set names {}
+  dict for {first second} $next {
+    if {[dict exists $has_previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} {
+      lappend names {*}$chain
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
+  }
+  puts "rebuffer chains: [llength $names] cells removed"
+  return [llength $names]
+}
+
 # The flow works against one mode and stops on any constraint that matches nothing.
 proc read_flow_constraints {} {
   global design flow_mode

@@ -37,7 +37,7 @@ report_bank_skew $build_dir/reports/cts_tree_bank_skew.rpt
 # setup, then hold at both corners
 set cts_setup_margin_ns 0.1
 set hold_margin_ns 0.05
-repair_timing -setup -setup_margin $cts_setup_margin_ns -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_setup $cts_setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
@@ -66,6 +66,10 @@ foreach entry [clock_tree_nets clk] {
   }
 }
 puts "clock nets: $upper_nets with the double rule, $leaf_nets leaf nets"
+if {[clear_strap_columns clock_double TopMetal1 1.0] > 0} {
+  error "double-rule clock cells remain under the supply straps"
+}
+check_placement -verbose
 
 check_constrained_endpoints
 check_supplies

@@ -55,11 +55,34 @@ foreach row [$block getRows] {
 }
 puts "rows removed from the column gap: $gap_rows"
 
-# lookup pins at band height, west in and east out
-set pin_low [expr {$band_low + 20}]
-set pin_high [expr {$band_high - 20}]
-set_io_pin_constraint -region left:$pin_low-$pin_high -pin_names [port_names in_*]
-set_io_pin_constraint -region right:$pin_low-$pin_high -pin_names [port_names out_*]
+# Lookup pins at band height, west in and east out, on Metal3 every second track. Each in_ bit
+# stands at exactly the height of its out_ bit, so that the link between two partitions that
+# face each other across a channel runs straight over it. Placed freely, the pins of run 015
+# took each link bit up or down the top's centre channel by 5 to 104 um, and about 60 such
+# wires crossed its middle on Metal2 and Metal4, where the host bus also runs.
+set lookup_fields {valid active key array best default subtree version tag}
+set lookup_bits {}
+foreach field $lookup_fields {
+  set names [port_names in_$field]
+  if {![llength $names]} {
+    set names [lsort -dictionary [port_names "in_$field\\\[*"]]
+  }
+  foreach name $names {
+    lappend lookup_bits [string range $name 3 end]
+  }
+}
+if {[llength $lookup_bits] != [llength [port_names in_*]] || [llength $lookup_bits] != [llength [port_names out_*]]} {
+  error "lookup ports: [llength $lookup_bits] matched bits for [llength [port_names in_*]] in_ and [llength [port_names out_*]] out_ ports"
+}
+set pin_pitch [expr {2 * 0.42}]
+set pin_first [expr {round((($band_low + $band_high) / 2 - ([llength $lookup_bits] - 1) * $pin_pitch / 2) / 0.42) * 0.42}]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+foreach bit $lookup_bits {
+  set y [expr {$pin_first + [lsearch -exact $lookup_bits $bit] * $pin_pitch}]
+  place_pin -pin_name in_$bit -layer Metal3 -location [list 0 $y] -pin_size {0.72 0.20} -force_to_die_boundary
+  place_pin -pin_name out_$bit -layer Metal3 -location [list $die_width $y] -pin_size {0.72 0.20} \
+    -force_to_die_boundary
+}
 
 # Everything else sits at the south end of the column gap: 140 pins on Metal2 and Metal4, each
 # on every second track, so that a free track lies beside every pin for the top's access vias.

@@ -45,7 +45,7 @@ report_stage global_route
 # and hold 0.15 ns.
 global_route -start_incremental
 repair_design_margins
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_setup 0.3
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

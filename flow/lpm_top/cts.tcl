@@ -88,7 +88,7 @@ report_partition_balance $partitions $insertion $build_dir/reports/cts_tree_bala
 # margin is 0.6 ns while cells can still move.
 set cts_setup_margin_ns 0.6
 set hold_margin_ns 0.05
-repair_timing -setup -setup_margin $cts_setup_margin_ns -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_setup $cts_setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 40
 detailed_placement
 optimize_mirroring

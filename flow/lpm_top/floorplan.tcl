@@ -124,11 +124,6 @@ set_io_pin_constraint -region right:$pin_low-$pin_high -pin_names [port_names re
 # host stream and reset north, test ports south, both at the centre channel
 set channel_low [expr {$west_x + $partition_width + 2}]
 set channel_high [expr {$east_x - 2}]
-set north_pins {}
-foreach pattern {host_* rst_n} {
-  lappend north_pins {*}[port_names $pattern]
-}
-set_io_pin_constraint -region top:$channel_low-$channel_high -pin_names $north_pins
 set south_pins {}
 foreach pattern {scan_* test_mode} {
   lappend south_pins {*}[port_names $pattern]
@@ -144,6 +139,38 @@ set pclk_y [on_grid [expr {($band_low + $band_high) / 2}] $row_height]
 place_pin -pin_name clk -layer Metal4 -location [list $clk_x $die_height] -pin_size {0.40 0.80} \
   -force_to_die_boundary
 place_pin -pin_name pclk -layer Metal3 -location [list 0 $pclk_y] -pin_size {0.80 0.40} -force_to_die_boundary
+
+# The 69 north pins take every track of the centre channel outside the clock pin's clear strip,
+# Metal2 and Metal4 in turn, so that each vertical layer carries at most 35 of them down the
+# channel at twice the track pitch. Left to place_pins, 68 of the 69 stood on Metal2 at one-track
+# pitch; the channel's Metal2 then had no room for them all, and global routing sent
+# host_data[42] round through the north and west margins to the band, about 3 mm, with -0.88 ns
+# of setup slack at global route (run 015's second trial of the top).
+set track_pitch 0.48
+set north_pins [list host_valid]
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend north_pins "host_data\[$bit\]"
+}
+lappend north_pins host_ready rst_n
+set first_track [expr {int(ceil(($west_x + $partition_width + 0.5) / $track_pitch))}]
+set last_track [expr {int(floor(($east_x - 0.5) / $track_pitch))}]
+set slots {}
+for {set track $first_track} {$track <= $last_track} {incr track} {
+  set x [expr {$track * $track_pitch}]
+  if {abs($x - $clk_x) > $clock_clear} {
+    lappend slots $x
+  }
+}
+if {[llength $slots] < [llength $north_pins]} {
+  error "the centre channel has [llength $slots] tracks for [llength $north_pins] north pins"
+}
+set spare [expr {([llength $slots] - [llength $north_pins]) / 2}]
+set slots [lrange $slots $spare [expr {$spare + [llength $north_pins] - 1}]]
+foreach pin_name $north_pins x $slots {
+  set layer [expr {[lsearch -exact $north_pins $pin_name] % 2 ? "Metal4" : "Metal2"}]
+  place_pin -pin_name $pin_name -layer $layer -location [list $x $die_height] -pin_size {0.20 0.72} \
+    -force_to_die_boundary
+}
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
   -exclude top:[expr {$clk_x - $clock_clear}]-[expr {$clk_x + $clock_clear}] \
   -exclude left:[expr {$pclk_y - $clock_clear}]-[expr {$pclk_y + $clock_clear}]

@@ -137,7 +137,7 @@ report_stage global_route
 # extraction with sign-off's capacitance (see corner_spef).
 global_route -start_incremental
 repair_design_margins
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_setup 0.3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
@@ -148,7 +148,7 @@ report_stage global_route_repaired
 # centre, so repair runs once more on the new routes.
 global_route -start_incremental
 repair_design_margins
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_setup 0.3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental
