@@ -76,9 +76,9 @@ Both levels are rectangles with every signal pin on the die edge. The figures be
      - y = 788.68 to 1071.08 um
    * - north
      - ``host_``, ``rst_n``
-     - 67
+     - 69
      - Metal2, Metal4
-     - x = 1720.88 to 1756.72 um, the centre channel less 2 um at each side
+     - x = 1720.80 to 1756.80 um, every track (0.48 um) of the centre channel outside the clock pin's clear strip, alternately Metal2 and Metal4 from ``host_valid`` and ``host_data[0]`` in the west to ``host_ready`` and ``rst_n`` in the east
    * - north
      - ``clk``
      - 1
@@ -107,12 +107,12 @@ Both levels are rectangles with every signal pin on the die edge. The figures be
      - ``in_``
      - 75
      - Metal3
-     - y = 211.34 to 529.54 um, the logic band less 20 um at each end
+     - y = 339.36 to 401.52 um at the band's centre, every second track (0.84 um), in the order ``valid``, ``active``, ``key``, ``array``, ``best``, ``default``, ``subtree``, ``version``, ``tag``, lowest bit first
    * - east
      - ``out_``
      - 75
      - Metal3
-     - y = 211.34 to 529.54 um
+     - each bit at exactly the height of the same ``in_`` bit
    * - south
      - ``rst_n``, ``level_id``, ``wr_``, ``fence_``, ``stat_``, ``bist_``, ``scan_``
      - 139
