@@ -87,22 +87,14 @@ proc legalize_changed {snapshot} {
 # goes back before the detailed route.
 set ::eco_nets {}
 set ::eco_open 0
-set ::eco_max_transition 1.0
 proc eco_repair_timing {setup_margin hold_margin} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
   set ::eco_open 1
   remove_fillers
 
-  # A transition limit of the flow's own, under the Liberty's 2.5 ns, makes repair_design buffer
-  # weak drivers on long routed nets: run 016's partition came out of routing with 566 pins over
-  # 1 ns, among them an sg13g2_o21ai_1 at 1.28 ns on its worst path, which sizing cannot mend. Setup
-  # repair then only resizes. A swapped pin or a new buffer leaves its nets without parasitics
-  # (EST-0027), so the repair could no longer judge them: there it read +0.110 ns, and the same
-  # database read -0.247 ns once routed and extracted.
-  set_max_transition $::eco_max_transition [current_design]
   repair_design_margins
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $hold_margin
   legalize_changed $snapshot
   check_placement -verbose

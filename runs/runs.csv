@@ -63,3 +63,13 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 015-pin-field-and-eco,b1381f3,lpm_top,global_route_trial2_on_abstract,-0.876,-0.88,0.055,0,,401340
 015-pin-field-and-eco,b1381f3,lpm_top,detailed_route_trial2_on_abstract_10_passes,,,,,2,
 015-pin-field-and-eco,3bf2c68,lpm_level,detailed_route_14_passes,,,,,80,
+016-link-pins-straps-chains,e516fee,lpm_level,cts,0.103,0.00,0.045,,,352119
+016-link-pins-straps-chains,e516fee,lpm_level,global_route,-0.098,-0.17,0.147,0,,375693
+016-link-pins-straps-chains,e516fee,lpm_level,detailed_route_14_passes,,,,,4,
+016-link-pins-straps-chains,e516fee,lpm_level,eco_routed_extracted,-0.234,-0.77,-0.025,,,
+016-link-pins-straps-chains,e516fee,lpm_level,eco_final_extracted,-0.247,-0.49,0.036,,0,
+016-link-pins-straps-chains,f00fd7c with the floorplans of e516fee,lpm_top,global_route_trial_on_abstract,0.317,0.00,0.016,0,,400754
+016-link-pins-straps-chains,f00fd7c with the floorplans of e516fee,lpm_top,detailed_route_trial_on_abstract,,,,,0,
+016-link-pins-straps-chains,f00fd7c with the floorplans of e516fee,lpm_top,eco_trial_on_abstract,0.200,0.00,0.011,,0,
+016-link-pins-straps-chains,f00fd7c with the top's north pins of e516fee,lpm_top,global_route_trial_on_run_015_abstract,-0.686,-30.28,0.065,0,,403588
+016-link-pins-straps-chains,8055bb0,lpm_level,eco_final_extracted_with_1ns_transition_limit,-0.722,-3.17,0.041,,3,
