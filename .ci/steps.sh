@@ -32,6 +32,7 @@ step cases-reproduced cases_reproduced
 step counters sh tb/lpm_regs_tb.sh
 step counters-self-test sh tb/lpm_regs_tb.sh --self-test
 step sram-model python3 check/sram_model.py --out build/ci/sram-model
+step power-report-self-test make selftest-power-report
 step function-lpm_level signoff run signoff/lpm_level.toml --only lock,design,bench,coverage,mutants --out build/ci/lpm_level-function -j "$THREADS"
 step function-lpm_top signoff run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/lpm_top-function -j "$THREADS"
 step place-lpm_level make ci-place THREADS="$THREADS"

@@ -11,14 +11,14 @@ RTL freeze was declared at 95568d1, after both levels had been taken through GDS
 Open
 ----
 
-* A full ``make signoff`` of both levels from a clean checkout on the present flow has not run. Its order lets the partition's sign-off run beside the top's flow, and every stage's wall time goes to build/stage_times.csv, so the next pass can measure it.
-* The partition of run 015 (new control-pin field, commit 3bf2c68) went through make to detailed routing. Its route converged more slowly than run 014's: after 13 passes it stood at 112 markers, and its last pass ran on one thread for most of an hour. Where these markers lie was not known when this revision was written (runs/015).
-* The ECO stage closed run 014's partition: a full ``signoff run --record`` of that database passed (SIGNOFF PASS, setup +0.072 ns, hold +0.027 ns, drc without the kit's extra rules). Its margins are thin: hold +0.027 ns against a 0.05 ns repair target, setup +0.072 ns against 0.1 ns. The present floorplan's partition (run 015) ended its detailed route with 80 markers and was in its ECO stage when this revision was written.
-* The top has not been routed on the new field with the partition's routed views. Its two trials on the partition's abstract ended their detailed routes with 63 markers, all at ``u_level4``'s field around a clock-tree buffer among the branch buffers, and then, with the rows beyond each field kept for those buffers and diodes, with 2 Metal2 shorts in the band's centre and none at a field. Both trials read -0.8 to -0.9 ns at global route on one host input (``host_data[41]``, then ``[42]``), whose global route left the centre channel for the west margin and ran about 3 mm, and repair then buffered the detour. Register-to-register slack was +0.305 ns. Run 014 on the routed views did not show it.
-* drc has not run on run 014 or 015 at either level, apart from the run on the ECO stage's partition named in runs/015. The top's drc of run 013 checked the kit's 512x64 SRAM cells inside each partition's GDS, where the partition's own drc takes them as black boxes, and found 16,384 Metal1 pin shapes off grid there. Sign-off counts a hardened block as checked only after its own run passes on the same GDS, which no partition run has done yet, so whether the top then leaves the SRAMs inside it alone is not yet known.
-* The top's clock-trunk check found 16 misses on run 014, at the APB clock's pin and at the core clock's root net beside a lockup latch output in ``u_level3``'s field. Both clock pins now stand apart with 2 um clear, and the fields' rows beyond their strips hold no cell until the global-route stage, but this has not been measured on a routed top.
-* Flat timing failed 2 of 6 mode and corner runs on run 014, on the partition's own setup path, which the ECO stage now closes; not yet run on a final pair with the ECO stage.
-* The partition's ECO stage holds the untouched clock-rule nets, and the router keeps only the technology's spacing from them. On run 014's partition the project's clock-trunk check then found 19 misses, new wires 0.25 to 0.31 um from a held trunk against 0.42 um. Sign-off judges those nets against the LEF's spacing and passes.
+* A full ``make signoff`` of both levels from a clean checkout on the present flow has not run end to end. Its order lets the partition's sign-off run beside the top's flow, and every stage's wall time goes to build/stage_times.csv.
+* The partition of run 016 (commit e516fee) is the first on the present floorplan to end its detailed route with few markers (4 after 14 passes, 1 h 50 min, against 80 in run 015). Its ECO stage left 0 router markers, but the final database reads -0.247 ns of setup and +0.036 ns of hold by the flow's extraction, on ``p3[67]_reg`` to ``out_best[1]_reg``. Sign-off has not yet run on it. The ECO stage's setup repair cannot judge its own edits: a swapped pin or a new buffer leaves its nets without parasitics (EST-0027), so the repair read +0.110 ns there. A transition limit of the flow's own in the ECO stage (1.0 ns) made repair_design string sg13g2_buf_1 repeaters along the weak drivers' wires, and the result read -0.722 ns, so it was taken back (runs/016).
+* The partition's worst paths have sg13g2_o21ai_1 cells driving 60 to 85 fF of routed wire at 0.9 to 1.3 ns, and 566 pins of the final database stand over 1 ns. The flow's repair before routing keeps to the Liberty's 2.5 ns transition limit and leaves such drivers. A strong buffer beside each weak driver of a long net, and a tighter transition target from placement on, are the next steps, and need a new pass of both levels.
+* The top has not been routed on the partition's routed views of the present floorplan. Its trial on the partition's placement abstract reads +0.317 ns at global route, routes to 0 markers and, through its ECO stage, ends at +0.200 ns and hold +0.011 ns (runs/016).
+* drc has not run on the present databases at either level. The top's drc of run 013 checked the kit's 512x64 SRAM cells inside each partition's GDS, where the partition's own drc takes them as black boxes, and found 16,384 Metal1 pin shapes off grid there. Sign-off counts a hardened block as checked only after its own run passes on the same GDS, which has not yet been tried.
+* The top's clock-trunk check found 16 misses on run 014, at the APB clock's pin and at the core clock's root net beside a lockup latch output. Both clock pins now stand apart with 2 um clear, but this has not been measured on a routed top.
+* Flat timing failed 2 of 6 mode and corner runs on run 014, on the partition's own setup path; not yet run on a final pair with the ECO stage.
+* The partition's ECO stage holds the untouched clock-rule nets, and the router keeps only the technology's spacing from them. On run 014's partition the project's clock-trunk check then found 19 misses, new wires 0.25 to 0.31 um from a held trunk against 0.42 um. Held stripes drawn wider by the rule's extra spacing were tried and left 22 markers where the plain stripes left 3 (runs/016), so this stays open.
 
 Known weaknesses
 ----------------
@@ -27,9 +27,10 @@ Known weaknesses
 * A lookup that reaches a partition while its banks are held for BIST decodes the stale read-data word, and a single error in that word would be scrubbed to the lookup's address once the hold ends. The top never sends such a lookup; the partition interface keeps lookups away from the rise of ``bist_en`` only. Found by reading the RTL, not simulated.
 * The top's supply taps of VSS lie on the ring's inner side, behind the VDD side on TopMetal2, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD, and the top's LEF blocks TopMetal2 over the whole outline.
 * The top's sign-off power counts a hardened partition's current only from the partition's own sign-off run (``power.macro_mw`` defaults to it). The top's run of run 014 had no such run beside it, so its power (41.84 mW) and IR drop (0.225%) leave out the four partitions (about 88 mW). ``make signoff`` runs the partition's sign-off first.
+* The partition's TopMetal1 supply straps are judged for current density at neither level: the partition's own sign-off feeds its TopMetal1 pins as an ideal supply, and at the top they lie inside the partition's abstract, which the electromigration check leaves out. The supply report says so.
 * The flow's Metal5 capacitance fit (0.181 fF/um) is 27% under the extraction on long runs beside the read buses (runs/015). Repair at global route therefore leaves weak drivers on such nets, which the ECO stage then repairs.
 * Any detailed route on a routed database makes the router check the whole design again, and this OpenROAD reads routed clock-rule wires at default width. The ECO stage holds those nets as special wiring while it routes; only sign-off's routing, parasitics and LVS checks show that they came back whole.
-* The top's global routing needed extra iterations in every pass, and in run 015's trials detoured one host input through the west margin.
+* The top's global routing needed extra iterations in every pass. Run 015's trials detoured one host input through the west margin, which run 016's matched link pins removed.
 * The top's tree clocks the SRAMs about 1.3 ns before the top's registers, which favours the read path and costs the address and write path.
 * The electromigration check reads the LEF's via limits per cut, as the sign-off command does, and matches a via resistor to the via within 2 um of the rectangle between its two nodes.
 * The flow's corner capacitance units (1.12 slow, 0.88 fast) are a table in the flow. The flow compares them with sign-off's corner SPEFs where a sign-off run has left them, and ``make check-spef-units`` does the same after every sign-off, so a change on either side fails.

@@ -536,3 +536,103 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - 80 markers
      -  
+   * - 016-link-pins-straps-chains
+     - e516fee
+     - lpm_level
+     - clock tree
+     - +0.103
+     - 0.00
+     - +0.045
+     -  
+     -  
+     - 352,119
+   * - 016-link-pins-straps-chains
+     - e516fee
+     - lpm_level
+     - global route, after repair
+     - -0.098
+     - -0.17
+     - +0.147
+     - 0
+     -  
+     - 375,693
+   * - 016-link-pins-straps-chains
+     - e516fee
+     - lpm_level
+     - detailed route, 14 passes (1 h 50 min)
+     -  
+     -  
+     -  
+     -  
+     - 4 markers
+     -  
+   * - 016-link-pins-straps-chains
+     - e516fee
+     - lpm_level
+     - ECO stage, routed wires extracted before repair
+     - -0.234
+     - -0.77
+     - -0.025
+     -  
+     -  
+     -  
+   * - 016-link-pins-straps-chains
+     - e516fee
+     - lpm_level
+     - ECO stage, final database extracted
+     - -0.247
+     - -0.49
+     - +0.036
+     -  
+     - 0 markers
+     -  
+   * - 016-link-pins-straps-chains
+     - f00fd7c with the top's north pins of e516fee
+     - lpm_top
+     - trial on run 015's partition abstract, global route after repair
+     - -0.686
+     - -30.28
+     - +0.065
+     - 0
+     -  
+     - 403,588
+   * - 016-link-pins-straps-chains
+     - f00fd7c with the floorplans of e516fee
+     - lpm_top
+     - trial on the partition's abstract, global route after repair
+     - +0.317
+     - 0.00
+     - +0.016
+     - 0
+     -  
+     - 400,754
+   * - 016-link-pins-straps-chains
+     - f00fd7c with the floorplans of e516fee
+     - lpm_top
+     - trial on the partition's abstract, detailed route (1 h 22 min at 4 threads)
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 016-link-pins-straps-chains
+     - f00fd7c with the floorplans of e516fee
+     - lpm_top
+     - trial on the partition's abstract, ECO stage, final database extracted
+     - +0.200
+     - 0.00
+     - +0.011
+     -  
+     - 0 markers
+     -  
+   * - 016-link-pins-straps-chains
+     - 8055bb0
+     - lpm_level
+     - ECO stage with the flow's 1.0 ns transition limit, final database extracted
+     - -0.722
+     - -3.17
+     - +0.041
+     -  
+     - 3 markers
+     -  

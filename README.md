@@ -2,9 +2,9 @@
 
 Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router, in IHP SG13G2 at 115 MHz. It accepts one lookup per cycle (32-bit destination, 16-bit tag) and returns the 32-bit next-hop entry 30 cycles later. The hardened top level `lpm_top` holds the root table, the next-hop table, the fence table, the image walker, the APB registers and the March C- memory BIST controller, and four placements of one hardened trie-level partition `lpm_level` (`u_level2` to `u_level5`), each with four 512x64 SEC-DED node banks. There are 18 SRAM macros in all.
 
-![lpm_top, second routed trial of run 015 on the partition's abstract](runs/lpm_top-route-trial.png)
+![lpm_top, run 016's routed trial on the partition's abstract](runs/lpm_top-route-trial.png)
 
-The design is **not signed off**. Both levels have been taken from RTL to GDS and hand-off views, and `signoff run` has run on each in every mode and corner (runs 011 to 014). Run 015 redesigned the partitions' control-pin field, which held all of the top's 1,062 router markers in run 014: routed trials of the top on the new field ended with 63 markers, all at one field around a clock-tree buffer, and then, with the rows beyond each field kept for its branch buffers and diodes, with 2, none at a field. The ECO stage now repairs on the extracted routed wires and is on by default. On run 014's partition it closed setup (+0.072 ns), hold, slew and antennas, and a full `signoff run` of that database gave the project's first SIGNOFF PASS at `lpm_level` (29 checks, runs/015-lpm_level-signoff.txt); the present floorplan's partition has not yet been through it. The open items and known weaknesses are in doc/status.rst, and every sign-off item that still fails is in signoff/pending.
+The design is **not signed off**. Both levels have been taken from RTL to GDS and hand-off views, and `signoff run` has run on each in every mode and corner (runs 011 to 014). The first SIGNOFF PASS at `lpm_level` was on run 014's partition after the ECO stage (runs/015-lpm_level-signoff.txt). Run 016 found the causes of run 015's two blocking misses: the partition's route markers lay around a clock root beside a supply strap's via stacks, and the top's centre channel was full of lookup link wires that ran up and down between unmatched `in_` and `out_` pins, beside a host bus on one layer. With both fixed, the top's trial on the partition's abstract reads +0.317 ns at global route (from -0.876 ns) and routes to 0 markers, and the partition routes to 4 markers in 1 h 50 min (80 in 4 h 45 min). The open items and known weaknesses are in doc/status.rst, and every sign-off item that still fails is in signoff/pending.
 
 ## Targets
 
@@ -12,9 +12,9 @@ Each measured figure names the run and the commit that made it. Figures before d
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | sign-off WNS +0.072 ns in func and bist after the ECO stage on run 014's routed partition, in a full `signoff run` that passed (SIGNOFF PASS); -0.279 ns on the route stage's database | run 015 on run 014's partition, ba83618 |
-| core clock, top | 8.695 ns | sign-off WNS -0.024 ns in func and bist (1 endpoint, `signoff run --only`); run 015's trials on the partition's abstract read +0.305 ns register to register at global route, and -0.876 ns on one host input whose global route was detoured (estimates) | run 014, f7be3a8; run 015, b1381f3 |
-| hold at the fast corner | no violation | partition +0.027 ns after the ECO stage; top +0.092 ns on the partition's views | runs 015 (ba83618) and 014 (f7be3a8) |
+| core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | present floorplan: -0.247 ns on the ECO stage's extracted final database (flow's own timing, sign-off not run); run 014's floorplan: sign-off WNS +0.072 ns after the ECO stage, in a full `signoff run` that passed (SIGNOFF PASS) | run 016, e516fee; run 015 on run 014's partition, ba83618 |
+| core clock, top | 8.695 ns | sign-off WNS -0.024 ns in func and bist (1 endpoint, `signoff run --only`); run 016's trial on the partition's abstract: +0.317 ns at global route, +0.200 ns on the ECO stage's extracted final database (estimates, abstract timing) | run 014, f7be3a8; run 016, floorplans of e516fee |
+| hold at the fast corner | no violation | partition +0.027 ns at sign-off after the ECO stage (run 014's floorplan), +0.036 ns on run 016's final database (flow's timing); top +0.092 ns on the partition's views (run 014), +0.011 ns in run 016's trial on the abstract | runs 015 (ba83618), 016 (e516fee), 014 (f7be3a8) |
 | partition latency, `in_` to `out_` | at most 6 cycles | 5 (`bench_latency_cycles`) | CI at b1381f3 |
 | throughput, no rebuild | 1000 lookups per kcycle | 1000 (`bench_lookups_per_kcycle`) | CI at b1381f3 |
 | throughput during a rebuild | at least 875 lookups per kcycle | 981 (`bench_rebuild_lookups_per_kcycle`) | CI at b1381f3 |
@@ -26,7 +26,7 @@ Each measured figure names the run and the commit that made it. Figures before d
 | static IR drop | 0.6% partition, 1.0% top, at peak power | both pass at sign-off (top 0.225%), but the top's run of run 014 counted no partition current, since the partition's own sign-off run was not beside it; see doc/status.rst | run 014, f7be3a8 |
 | supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 30.7% of the bar after the ECO stage (30.6% before); top: worst Metal1 at 25.7% of the bar (`check/em.py` on sign-off's current files) | runs 015 (ba83618) and 014 (f7be3a8) |
 | clock trunks | twice minimum width and spacing | partition after the ECO stage: 19 misses, new wires 0.25 to 0.31 um from held trunks against 0.42 um; top: 16 misses on run 014 (`check/clock_width.tcl`) | runs 015 (ba83618) and 014 |
-| DRC, LVS, antennas | clean | partition after the ECO stage (run 014's database): drc with no marker (the kit's extra rules left out, as the command's release bar does over 10,000 cells), routing and LVS clean, no antenna net; top: 2 router markers in run 015's second routed trial on the partition's abstract (63 in the first, 1,062 in run 014), drc not run; run 013's top had 75 metal markers, 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells and 64 TopMetal2 supply pins off grid (now on a 10 nm grid) | run 015 (ba83618, b1381f3), run 013 |
+| DRC, LVS, antennas | clean | partition after the ECO stage (run 014's database): drc with no marker (the kit's extra rules left out, as the command's release bar does over 10,000 cells), routing and LVS clean, no antenna net; top: 0 router markers in run 016's trial on the partition's abstract (2 and 63 in run 015's, 1,062 in run 014), drc not run; partition of the present floorplan: 4 markers after its route stage and 0 after the ECO stage, drc not run; run 013's top had 75 metal markers, 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells and 64 TopMetal2 supply pins off grid (now on a 10 nm grid) | run 015 (ba83618, b1381f3), run 013 |
 | BIST on all 18 macros in the final netlist | passes | passes on the top's and the partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`): all 18 fail bits clear, a stuck read-data bit on `u_level4` bank 2 sets bit 10 alone, and `BIST_INVERT` sets all 18 | run 014's netlists, 3366fe0 |
 | mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 (19 of 20 control); the survivors are argued equivalent in doc/status.rst | CI at b1381f3 |
 
@@ -34,7 +34,7 @@ Each measured figure names the run and the commit that made it. Figures before d
 
 Closed: the specification, the interface manual, the design review table with the review of the fence table's request register, the integration notes, the protocol models (both run on the present RTL), the RTL of both levels (frozen at 95568d1, with one later change and its reason in doc/status.rst), both testbenches with their reference model, the constraints of the three modes at both levels, and the flow of both levels from synthesis to GDS and hand-off views (`make handoff`).
 
-Open (doc/status.rst gives each with its figure): a full `make signoff` of both levels from a clean checkout on the present flow, which has not run end to end; the top's routed pass on the partition's routed views with the field's buffer rows; drc at both levels on the present databases; the top's clock-trunk spacing and flat timing on run 015's final netlists; the partition's detailed route of run 015, which converged more slowly than run 014's.
+Open (doc/status.rst gives each with its figure): a full `make signoff` of both levels from a clean checkout, which has not run end to end; the partition's setup on the present floorplan (-0.247 ns after the ECO stage, weak drivers on long routed nets); the top's pass on the partition's routed views; drc at both levels on the present databases; the top's clock-trunk spacing and flat timing on final netlists; the ECO stage's clock-trunk spacing.
 
 ## Tools
 
@@ -54,13 +54,14 @@ The flow needs the installed tools and the IHP SG13G2 kit in `$PDK_ROOT`. Nothin
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, test cases reproduced, the bench's SRAM model against the kit's models, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | the test command: model self-test, test cases reproduced, the bench's SRAM model against the kit's models, the supply reports' self-test, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make place-lpm_level`, `make place-lpm_top` | synthesis, scan flops, floorplan, power grid and placement (`THREADS=8` by default) |
 | `make cts-<level>`, `make grt-<level>`, `make route-<level>`, `make eco-<level>` | scan chains and clock tree, global route with repair and antennas, fill and detailed route (14 passes at the partition, 10 at the top, then saved), and the final database with extraction. The ECO stage repairs slew, capacitance, setup, hold and antennas on the extracted routed wires and routes the touched nets again, with the untouched clock-rule nets held as they are |
 | `make gds-<level>`, `make views-<level>` | GDS from the final DEF, and LEF, Liberty (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | every level to GDS and views, `signoff run` on each (the partition's beside the top's flow), then the project's own checks; every step runs, each verdict is printed, and every stage's wall time goes to build/stage_times.csv |
 | `make handoff` | both levels' GDS, LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, with a manifest, into build/handoff |
 | `make sim-checks`, `make phys-checks` | the project's own checks: the bench's SRAM model against the kit's models, scan shift, four-state reset and memory BIST simulations; flat timing, skew, utilization, electromigration, clock trunk width, TopMetal2 spacing and taps |
+| `make power-report` | electromigration and IR reports of both levels from their sign-off runs and the electromigration check, into build/check (also the last of `make phys-checks`) |
 | `make check-lpm_level`, `make check-lpm_top` | the placed design against the floorplan and scan targets |
 | `make model` | both Murphi models, about seven minutes, outside CI |
 | `python3 model/gen_cases.py` | regenerates tests/cases |
@@ -73,12 +74,12 @@ runs/index.rst lists every run with its stage in words, runs/runs.csv holds one 
 
 | run | commit | level | stage | WNS (ns) | hold WNS (ns) | markers | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 014-fence-stage-and-corner-rc | f7be3a8 | lpm_level | `signoff run --only`, every check but drc | -0.279 | +0.011 | routing and LVS clean | 373,277 |
 | 014-fence-stage-and-corner-rc | f7be3a8 | lpm_top | `signoff run --only`, every check but drc | -0.024 | +0.092 | 1,062 router markers, 19 LVS shorts | |
 | 015-pin-field-and-eco | ba83618 | lpm_level | ECO stage on run 014's routed partition, full `signoff run --record`, SIGNOFF PASS | +0.072 | +0.027 | drc, routing and LVS clean, no antenna net | 373,645 |
 | 015-pin-field-and-eco | 3bf2c68 | lpm_level | detailed route, 14 passes (4 h 45 min) | | | 80 markers | |
-| 015-pin-field-and-eco | 3bf2c68 | lpm_level | global route, after repair | +0.121 | +0.143 | overflow 0 | 374,140 |
-| 015-pin-field-and-eco | 3bf2c68 | lpm_top | trial on the partition's abstract, global route after repair | -0.813 (+0.316 register to register) | +0.072 | overflow 0 | 400,424 |
-| 015-pin-field-and-eco | 3bf2c68 | lpm_top | trial on the partition's abstract, detailed route, 10 passes | | | 63 router markers | |
-| 015-pin-field-and-eco | b1381f3 | lpm_top | second trial, global route after repair | -0.876 (+0.305 register to register) | +0.055 | overflow 0 | 401,340 |
-| 015-pin-field-and-eco | b1381f3 | lpm_top | second trial, detailed route, 10 passes | | | 2 router markers | |
+| 016-link-pins-straps-chains | e516fee | lpm_level | global route, after repair | -0.098 | +0.147 | overflow 0 | 375,693 |
+| 016-link-pins-straps-chains | e516fee | lpm_level | detailed route, 14 passes (1 h 50 min) | | | 4 markers | |
+| 016-link-pins-straps-chains | e516fee | lpm_level | ECO stage, final database extracted | -0.247 | +0.036 | 0 markers | |
+| 016-link-pins-straps-chains | 8055bb0 | lpm_level | ECO stage with a 1.0 ns transition limit (taken back) | -0.722 | +0.041 | 3 markers | |
+| 016-link-pins-straps-chains | floorplans of e516fee | lpm_top | trial on the partition's abstract, global route after repair | +0.317 | +0.016 | overflow 0 | 400,754 |
+| 016-link-pins-straps-chains | floorplans of e516fee | lpm_top | trial on the partition's abstract, detailed route and ECO stage | +0.200 | +0.011 | 0 markers | |
