@@ -487,3 +487,66 @@ proc read_corner_spefs {nominal} {
     read_spef -corner $corner [corner_spef $nominal $corner $path]
   }
 }
+
+# A single-size gate (sg13g2_o21ai_1 and most complex gates of the library have one size) that
+# drives a long net cannot be sized up, and setup repair did not rebuffer it: on run 016's
+# partition one such o21ai_1 drove 61 fF at global route and 81 fF routed (1.02 ns), twice on
+# the worst path, and the window's clock-gate enables were driven at 1.9 ns (2.6 ns routed,
+# over the Liberty limit). Every net whose driver is a logic gate (not a buffer, inverter or
+# register, which sizing serves; macros and partitions neither) with a slow-corner output slew
+# over max_slew_ns and a setup slack under max_slack_ns gets a buffer beside its driver, sized
+# to the load. The loads then hang on a strong driver and the gate sees only the buffer's input.
+# The session must have run detailed_placement, whose legaliser places the buffer. Returns the
+# count.
+proc buffer_weak_drivers {max_slew_ns max_slack_ns} {
+  set block [ord::get_db_block]
+  set count 0
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dly|sdf|df|dll|dlh|lgcp|slgcp|tie|antenna)} $master]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $max_slew_ns && [get_property $pin slack_max] < $max_slack_ns} {
+      lappend candidates [list $net $inst [get_property $pin slew_max]]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate net inst slew
+    # the buffer by the load that it takes over, at the slow corner
+    set cap [expr {[[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max] * 1e15}]
+    if {$cap > 120} {
+      set buffer sg13g2_buf_8
+    } elseif {$cap > 50} {
+      set buffer sg13g2_buf_4
+    } else {
+      set buffer sg13g2_buf_2
+    }
+    set location [$inst getLocation]
+    insert_buffer -buffer_cell $buffer -net [$net getName] \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name weakdrv_[incr count]
+  }
+  puts "weak drivers buffered: $count"
+  return $count
+}

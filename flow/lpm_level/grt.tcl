@@ -44,6 +44,10 @@ report_stage global_route
 # paths, and hold fell from 0.097 ns here to -0.035 ns at sign-off, so setup has a 0.3 ns margin
 # and hold 0.15 ns.
 global_route -start_incremental
+# Weak drivers first (see buffer_weak_drivers): on run 016's tree, global route read -0.098 ns
+# after repair with an sg13g2_o21ai_1 at 61 fF twice on the worst path; with 81 such nets
+# buffered it read +0.237 ns, for 0.1% more area.
+buffer_weak_drivers 0.7 1.0
 repair_design_margins
 repair_setup 0.3
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 40

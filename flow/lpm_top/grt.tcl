@@ -134,8 +134,10 @@ report_stage global_route
 
 # repair at global route, routed again in place. The setup margin is 0.3 ns: sign-off read
 # -0.543 ns where the flow's final report read -0.055 ns (run 013), before the flow read its
-# extraction with sign-off's capacitance (see corner_spef).
+# extraction with sign-off's capacitance (see corner_spef). Weak drivers of long nets get a
+# buffer first, as in the partition.
 global_route -start_incremental
+buffer_weak_drivers 0.7 1.0
 repair_design_margins
 repair_setup 0.3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
