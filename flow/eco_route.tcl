@@ -202,9 +202,12 @@ proc release_net {net held} {
 }
 
 # detailed route of the nets whose wires are gone, with every routed clock-rule net held
-proc eco_detailed_route {drc_out end_iter} {
+proc eco_detailed_route {drc_out end_iter {extra_patches {}}} {
   set block [ord::get_db_block]
   set patches [wire_patches [file rootname $drc_out]_held.def]
+  dict for {name boxes} $extra_patches {
+    dict lappend patches $name {*}$boxes
+  }
   set held {}
   foreach net [$block getNets] {
     if {![routable $net] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
@@ -322,4 +325,162 @@ proc eco_route {drc_out fill_cells {end_iter 13} {rounds 2}} {
   }
   check_placement -verbose
   return $markers
+}
+
+# Metal of a routed net's wire as {layer x0 y0 x1 y1 is_via}, via pads included
+proc wire_metal {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] 1]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Places where a signal net's metal stands closer to a clock-rule net's wire than the rule's
+# spacing, as {clock layer other x0 y0 x1 y1 u0 v0 u1 v1}: the other net's box, then the clock
+# wire's, in database units. The project's clock-width check judges the result on its own.
+proc clock_spacing_misses {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set cell [expr {10 * [$tech getDbUnitsPerMicron]}]
+  set stub [expr {5 * [$tech getDbUnitsPerMicron]}]
+  set index [dict create]
+  set others {}
+  foreach net [$block getNets] {
+    if {![routable $net]} {
+      continue
+    }
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      lappend others $net
+      continue
+    }
+    foreach box [wire_metal $net] {
+      lassign $box layer x0 y0 x1 y1 is_via
+      # pin stubs (a piece under the rule's width and at most 5 um long) have no rule to keep
+      set narrow [expr {min($x1 - $x0, $y1 - $y0) < 2 * [[$tech findLayer $layer] getWidth]}]
+      if {$is_via || ($narrow && max($x1 - $x0, $y1 - $y0) <= $stub)} {
+        continue
+      }
+      for {set i [expr {$x0 / $cell - 1}]} {$i <= $x1 / $cell + 1} {incr i} {
+        for {set j [expr {$y0 / $cell - 1}]} {$j <= $y1 / $cell + 1} {incr j} {
+          dict lappend index $layer,$i,$j [list [$net getName] $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set misses {}
+  foreach net $others {
+    foreach box [wire_metal $net] {
+      lassign $box layer x0 y0 x1 y1
+      set need [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+      set near {}
+      for {set i [expr {$x0 / $cell}]} {$i <= $x1 / $cell} {incr i} {
+        for {set j [expr {$y0 / $cell}]} {$j <= $y1 / $cell} {incr j} {
+          if {[dict exists $index $layer,$i,$j]} {
+            lappend near {*}[dict get $index $layer,$i,$j]
+          }
+        }
+      }
+      foreach clock_box [lsort -unique $near] {
+        lassign $clock_box name u0 v0 u1 v1
+        set dx [expr {max($u0 - $x1, $x0 - $u1, 0)}]
+        set dy [expr {max($v0 - $y1, $y0 - $v1, 0)}]
+        if {hypot($dx, $dy) < $need} {
+          lappend misses [list $name $layer [$net getName] $x0 $y0 $x1 $y1 $u0 $v0 $u1 $v1]
+        }
+      }
+    }
+  }
+  return [lsort -unique $misses]
+}
+
+# The router keeps only the technology's spacing from held wiring (see hold_net), so a wire that
+# it routes beside a clock-rule net can come closer than the rule: on run 016's partition the
+# ECO stage left 71 such places (the route stage 13). First the other nets lose their wires and
+# are routed again while each clock net's wire there is held wider by the rule's extra spacing,
+# over the other net's reach plus window_um along the wire (this took 71 to 37). Where a miss
+# stays, the other net's wire is mostly the access to its own pin, so the clock net itself loses
+# its wire and the router routes it afresh under its rule. A plain route then judges the real
+# wires alone, since the wider holds stand on other nets' pins. Returns the misses left, after
+# writing the router's markers to drc_out.
+proc eco_clock_spacing {drc_out fill_cells {window_um 2.0} {end_iter 13}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set window [expr {round($window_um * $dbu)}]
+  set misses [clock_spacing_misses]
+  puts "clock spacing misses after routing: [llength $misses]"
+  if {![llength $misses]} {
+    return 0
+  }
+
+  # the other nets, routed again beside wider held clock wires
+  set nets {}
+  set extra [dict create]
+  foreach miss $misses {
+    lassign $miss trunk layer_name other x0 y0 x1 y1 u0 v0 u1 v1
+    set net [$block findNet $other]
+    if {![routable $net] || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    lappend nets $net
+    set grow [[$tech findLayer $layer_name] getSpacing]
+    set a0 [expr {max($u0, min($x0, $x1) - $window) - $grow}]
+    set a1 [expr {min($u1, max($x0, $x1) + $window) + $grow}]
+    set b0 [expr {max($v0, min($y0, $y1) - $window) - $grow}]
+    set b1 [expr {min($v1, max($y0, $y1) + $window) + $grow}]
+    if {$a0 < $a1 && $b0 < $b1} {
+      dict lappend extra $trunk [list $layer_name $a0 $b0 $a1 $b1]
+    }
+  }
+  set nets [lsort -unique $nets]
+  if {[llength $nets]} {
+    destroy_wires $nets
+    eco_repair_antennas 20 $fill_cells
+    eco_detailed_route $drc_out $end_iter $extra
+    set misses [clock_spacing_misses]
+    puts "clock spacing: [llength $nets] other nets routed again beside wider clock wires, [llength $misses] misses left"
+  }
+
+  # the clock nets of the misses left, routed afresh under their rule; then every wire judged
+  set trunks {}
+  foreach miss $misses {
+    set net [$block findNet [lindex $miss 0]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend trunks $net
+    }
+  }
+  set trunks [lsort -unique $trunks]
+  destroy_wires $trunks
+  eco_repair_antennas 20 $fill_cells
+  set markers [eco_detailed_route $drc_out $end_iter]
+  set misses [clock_spacing_misses]
+  puts "clock spacing: [llength $trunks] clock nets routed again, [llength $misses] misses and $markers markers left"
+  return [llength $misses]
 }

@@ -16,6 +16,8 @@ report_stage routed
 
 eco_repair_timing 0.1 0.05
 eco_route $build_dir/reports/eco_drc.rpt $fill_cells
+# the clock-rule spacing beside the wires that the stage routed (see eco_clock_spacing)
+eco_clock_spacing $build_dir/reports/eco_drc.rpt $fill_cells
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 write_db $build_dir/final.odb
