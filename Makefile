@@ -208,10 +208,13 @@ include mk/lpm_top.mk
 # step does.
 .PHONY: signoff signoff-lpm_level signoff-lpm_top signoff-flows
 LEVEL_SIGNOFF_JOBS ?= 6
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, whose figures the record check holds each run
+# to within 2%, after a change that moves them; the file is then committed
+SIGNOFF_ARGS ?=
 
 define signoff_run
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/$(1).toml -j $(2) > build/signoff-$(1).log 2>&1; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > build/signoff-$(1).log 2>&1; \
 	status=$$?; tail -n 1 build/signoff-$(1).log; \
 	echo "$(1),signoff,$$(date -u +%FT%TZ),$$(( $$(date +%s) - start )),$(2)" >> build/stage_times.csv; \
 	exit $$status
@@ -239,3 +242,4 @@ signoff:
 include mk/sim_checks.mk
 include mk/phys_checks.mk
 include mk/handoff.mk
+include mk/extra_drc.mk

@@ -2,18 +2,18 @@ name,figure,value
 lpm_level,bench_latency_cycles,5
 lpm_level,bench_peak_end_ns,52854
 lpm_level,bench_peak_start_ns,18070
-lpm_level,cell_area_um2,373645
-lpm_level,core_area_um2,1.22263e+06
-lpm_level,die_area_um2,1.22263e+06
+lpm_level,cell_area_um2,376546
+lpm_level,core_area_um2,1.24397e+06
+lpm_level,die_area_um2,1.24397e+06
 lpm_level,excepted_endpoints,0
 lpm_level,exceptions,6
-lpm_level,hold_slack_ns,0.026919
+lpm_level,hold_slack_ns,0.049326
 lpm_level,period_ns,8.695
-lpm_level,power_mw,21.9989
-lpm_level,setup_slack_ns,0.072318
+lpm_level,power_mw,22.0594
+lpm_level,setup_slack_ns,0.187359
 lpm_level,synth_cells,9976
-lpm_level,timed_endpoints,24861
-lpm_level,wire_length_um,1.62109e+06
+lpm_level,timed_endpoints,24858
+lpm_level,wire_length_um,1.66647e+06
 lpm_top,bench_lookups_per_kcycle,1000
 lpm_top,bench_rebuild_end_ns,171276
 lpm_top,bench_rebuild_lookups_per_kcycle,981

@@ -1,0 +1,94 @@
+Weak drivers, clock-rule spacing after the ECO stage, and the first make signoff of both levels
+===============================================================================================
+
+Run 016 left the partition at -0.247 ns after its ECO stage, with single-size gates driving long
+routed nets, and both levels with wires closer to the clock trunks than the clock rule's spacing.
+This run fixes both at their cause and is the first ``make signoff`` (8 threads, partition
+sign-off at 6 cores beside the top's flow) to take both levels from synthesis to sign-off on the
+partition's routed views. The partition's stages ran at commit 00ad752 up to detailed routing and
+at 4e7c6a2 from the ECO stage on; the top's stages ran at 4e7c6a2.
+
+Weak drivers
+------------
+
+At run 016's global route the worst path (``p3[67]_reg`` to ``out_best[1]_reg``) passed two
+sg13g2_o21ai_1 cells driving 61 and 79 fF at 0.94 and 1.20 ns. The cell has one size, so sizing
+cannot help, and setup repair did not buffer it: its log ends "Unable to repair all setup
+violations" at +0.021 ns, and hold repair (1,307 buffers) and the incremental route then took the
+stage to -0.098 ns. The same kind of gate drove the window's clock-gate enables
+(``u_window.g_entry[N].u_gate.u_cell/GATE``) at 1.9 ns at global route and 2.3 to 2.6 ns once
+routed, over the Liberty's 2.5 ns limit.
+
+Global-route parasitics were compared net by net with the routed extraction of run 016 (16,704
+nets). For nets over 40 fF the ratio of extracted to estimated wire capacitance has a median of
+0.99 to 1.05, with a tenth of the nets above 1.18 to 1.27, so the estimate is not biased; the
+critical nets lay in that upper tail (61 to 81 fF, 133 to 174 fF).
+
+``buffer_weak_drivers`` (flow/lib/procs.tcl) now runs at global route before repair at both
+levels: every net whose driver is a logic gate (not a buffer, inverter, register or macro), with a
+slow-corner output slew over 0.7 ns and a setup slack under 1.0 ns, gets an sg13g2_buf_2, _4 or
+_8 beside the driver, by the net's load. On run 016's tree it buffered 81 nets:
+
+.. code-block:: text
+
+   run 016 (e516fee): global_route_repaired: worst slack -0.098 ns, tns -0.17 ns, hold worst slack 0.147 ns, cell area 375693 um2
+   run 017 (00ad752): weak drivers buffered: 81
+                      global_route_repaired: worst slack 0.237 ns, tns 0.00 ns, hold worst slack 0.147 ns, cell area 376102 um2
+
+At the top it buffered 52 nets, and global route read +0.321 ns after repair.
+
+Clock-rule spacing after the ECO stage
+--------------------------------------
+
+The ECO stage holds every untouched clock-rule net as special wiring while the router runs, and
+the router keeps only the technology's spacing from it. Run 016's final partition had 71 wire
+pieces of other nets closer to a clock trunk than the rule's 0.42 um (21 misses in the clock-width
+check's count), where its route stage had left 13. The stage now finds those pieces itself
+(``clock_spacing_misses`` in flow/eco_route.tcl), routes the other nets again while each clock
+wire there is held wider by the rule's extra spacing, then routes the clock nets of what is left
+afresh under their rule, and ends on a plain route. On run 016's final partition (a trial at 4
+threads) this took 71 pieces to 37 and then 27, with 0 router markers, in 42 minutes; two rounds
+of the first kind instead left 19. What stayed lay in the window's cluster of 32 gated entry
+clocks beside the core clock's root (x 848 to 875 um, y 349 to 370 um).
+
+In this run's partition the ECO stage's own routes left 39 pieces; rerouting 8 other nets beside
+widened clock wires left 12, and routing 4 clock nets afresh left none:
+
+.. code-block:: text
+
+   clock spacing misses after routing: 39
+   clock spacing: 8 other nets routed again beside wider clock wires, 12 misses left
+   clock spacing: 4 clock nets routed again, 0 misses and 0 markers left
+
+Partition
+---------
+
+.. image:: lpm_level-run017.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 016, e516fee
+     - run 017
+   * - tree, WNS and hold
+     - +0.103 ns, +0.045 ns
+     - +0.103 ns, +0.045 ns
+   * - global route before repair
+     - -0.641 ns
+     - -0.641 ns
+   * - global route after repair, WNS and hold
+     - -0.098 ns, +0.147 ns
+     - +0.237 ns, +0.147 ns, overflow 0
+   * - cell area at global route
+     - 375,693 um2
+     - 376,102 um2
+   * - detailed route, 14 passes at 8 threads
+     - 4 markers, 1 h 50 min
+     - 0 markers, 1 h 23 min (markers after passes 0, 5, 8, 13: 14,082, 74, 29, 0)
+   * - routed and extracted, WNS and hold
+     - -0.234 ns, -0.025 ns
+     - -0.028 ns, -0.003 ns (bank 0's ``read_data[8]_reg``, an sg13g2_sdfrbpq_1 driving 201 fF)
+   * - ECO stage, final database extracted
+     - -0.247 ns, +0.036 ns, 0 markers
+     - +0.137 ns, +0.049 ns, 0 markers, 0 clock spacing misses, 31 minutes
