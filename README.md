@@ -2,9 +2,9 @@
 
 Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router, in IHP SG13G2 at 115 MHz. It accepts one lookup per cycle (32-bit destination, 16-bit tag) and returns the 32-bit next-hop entry 30 cycles later. The hardened top level `lpm_top` holds the root table, the next-hop table, the fence table, the image walker, the APB registers and the March C- memory BIST controller, and four placements of one hardened trie-level partition `lpm_level` (`u_level2` to `u_level5`), each with four 512x64 SEC-DED node banks. There are 18 SRAM macros in all.
 
-![lpm_top, run 016's routed trial on the partition's abstract](runs/lpm_top-route-trial.png)
+![lpm_level, run 017's final database](runs/lpm_level-run017.png)
 
-The design is **not signed off**. Both levels have been taken from RTL to GDS and hand-off views, and `signoff run` has run on each in every mode and corner (runs 011 to 014). The first SIGNOFF PASS at `lpm_level` was on run 014's partition after the ECO stage (runs/015-lpm_level-signoff.txt). Run 016 found the causes of run 015's two blocking misses: the partition's route markers lay around a clock root beside a supply strap's via stacks, and the top's centre channel was full of lookup link wires that ran up and down between unmatched `in_` and `out_` pins, beside a host bus on one layer. With both fixed, the top's trial on the partition's abstract reads +0.317 ns at global route (from -0.876 ns) and routes to 0 markers, and the partition routes to 4 markers in 1 h 50 min (80 in 4 h 45 min). The open items and known weaknesses are in doc/status.rst, and every sign-off item that still fails is in signoff/pending.
+The partition `lpm_level` is **signed off**. Run 017's `make signoff` built it from synthesis; its sign-off in that run failed only on a pending row that no longer applied and on the recorded wire length (2.8% over), and `make signoff-lpm_level SIGNOFF_ARGS=--record` on the same database then gave SIGNOFF PASS (runs/017-lpm_level-signoff.txt). The kit's extra DRC rules leave no marker on its GDS. The top `lpm_top` is **not signed off**: run 017 is taking it through its flow on the partition's routed views. The open items are below and in doc/status.rst; signoff/pending lists every sign-off item that still fails.
 
 ## Targets
 
@@ -12,20 +12,20 @@ Each measured figure names the run and the commit that made it. Figures before d
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | present floorplan: -0.247 ns on the ECO stage's extracted final database (flow's own timing, sign-off not run); run 014's floorplan: sign-off WNS +0.072 ns after the ECO stage, in a full `signoff run` that passed (SIGNOFF PASS) | run 016, e516fee; run 015 on run 014's partition, ba83618 |
+| core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | sign-off WNS +0.187 ns (SIGNOFF PASS); the flow read +0.137 ns on its final extraction | run 017, 00ad752 and 4e7c6a2 |
 | core clock, top | 8.695 ns | sign-off WNS -0.024 ns in func and bist (1 endpoint, `signoff run --only`); run 016's trial on the partition's abstract: +0.317 ns at global route, +0.200 ns on the ECO stage's extracted final database (estimates, abstract timing) | run 014, f7be3a8; run 016, floorplans of e516fee |
-| hold at the fast corner | no violation | partition +0.027 ns at sign-off after the ECO stage (run 014's floorplan), +0.036 ns on run 016's final database (flow's timing); top +0.092 ns on the partition's views (run 014), +0.011 ns in run 016's trial on the abstract | runs 015 (ba83618), 016 (e516fee), 014 (f7be3a8) |
+| hold at the fast corner | no violation | partition +0.049 ns at sign-off; top +0.092 ns on the partition's views (run 014), +0.011 ns in run 016's trial on the abstract | run 017 (00ad752, 4e7c6a2); runs 014 (f7be3a8), 016 |
 | partition latency, `in_` to `out_` | at most 6 cycles | 5 (`bench_latency_cycles`) | CI at b1381f3 |
 | throughput, no rebuild | 1000 lookups per kcycle | 1000 (`bench_lookups_per_kcycle`) | CI at b1381f3 |
 | throughput during a rebuild | at least 875 lookups per kcycle | 981 (`bench_rebuild_lookups_per_kcycle`) | CI at b1381f3 |
-| partition utilization | 56% on the routed database | 59.99% on the first outline (373,277 um2 in 622,220 um2); on the present 1679.04 x 740.88 um outline 48.6% at placement, about 58% routed (estimate, `make check-lpm_level`) | run 014, f7be3a8; run 015, 3bf2c68 |
+| partition utilization | 56% on the routed database | 58.5% on the final database (376,546 um2 of cells in 643,566 um2 of core beside the banks, sign-off's cell area) | run 017, 4e7c6a2 |
 | outline | partition at most 1,267,000 um2, top at most 6,545,000 um2 | 1,243,966 um2 and 6,467,600 um2 | run 015, 3bf2c68 |
 | plain top-level channels | at most 40 um | 39.84 um by construction | runs/009, 1232763 |
 | sizes | about 77,000 cells and 18 SRAMs as placed | partition 9,980 cells after synthesis and 16,449 placed; top's own logic 18,271 after synthesis and 24,842 placed; 90,638 placed in all (four partitions and the top), with 18 SRAMs. Placed counts include 1,759 antenna diodes and 1,876 tie cells, and leave out fill (doc/spec.rst, Window depth and cells) | run 014, f7be3a8 |
 | cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.276 ns (slow) and +0.153 ns (fast), flat on the final netlists and SPEF (`make check-clock-skew`) | run 014, f7be3a8 |
 | static IR drop | 0.6% partition, 1.0% top, at peak power | both pass at sign-off (top 0.225%), but the top's run of run 014 counted no partition current, since the partition's own sign-off run was not beside it; see doc/status.rst | run 014, f7be3a8 |
 | supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 30.7% of the bar after the ECO stage (30.6% before); top: worst Metal1 at 25.7% of the bar (`check/em.py` on sign-off's current files) | runs 015 (ba83618) and 014 (f7be3a8) |
-| clock trunks | twice minimum width and spacing | partition after the ECO stage: 19 misses, new wires 0.25 to 0.31 um from held trunks against 0.42 um; top: 16 misses on run 014 (`check/clock_width.tcl`) | runs 015 (ba83618) and 014 |
+| clock trunks | twice minimum width and spacing | partition: 0 misses, closest neighbour 0.420 um (`check/clock_width.tcl` on the final database); top: 16 misses on run 014 | run 017 (4e7c6a2); run 014 |
 | DRC, LVS, antennas | clean | partition after the ECO stage (run 014's database): drc with no marker (the kit's extra rules left out, as the command's release bar does over 10,000 cells), routing and LVS clean, no antenna net; top: 0 router markers in run 016's trial on the partition's abstract (2 and 63 in run 015's, 1,062 in run 014), drc not run; partition of the present floorplan: 4 markers after its route stage and 0 after the ECO stage, drc not run; run 013's top had 75 metal markers, 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells and 64 TopMetal2 supply pins off grid (now on a 10 nm grid) | run 015 (ba83618, b1381f3), run 013 |
 | BIST on all 18 macros in the final netlist | passes | passes on the top's and the partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`): all 18 fail bits clear, a stuck read-data bit on `u_level4` bank 2 sets bit 10 alone, and `BIST_INVERT` sets all 18 | run 014's netlists, 3366fe0 |
 | mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 (19 of 20 control); the survivors are argued equivalent in doc/status.rst | CI at b1381f3 |
