@@ -92,3 +92,59 @@ Partition
    * - ECO stage, final database extracted
      - -0.247 ns, +0.036 ns, 0 markers
      - +0.137 ns, +0.049 ns, 0 markers, 0 clock spacing misses, 31 minutes
+
+Partition sign-off
+------------------
+
+The make signoff run's own sign-off of the partition (6 cores, 9 min 17 s, beside the top's
+flow) passed every check but two. The slack check failed on the pending row for the partition's
+setup, under which nothing failed any more, and the record check failed on the wire length,
+1,666,500 um against 1,621,100 um recorded for run 015 (2.8%, over the 2% band). With the row
+taken out, ``make signoff-lpm_level SIGNOFF_ARGS=--record`` ran sign-off again on the same
+database and gave SIGNOFF PASS, with setup +0.187 ns, hold +0.049 ns, drc (590 rules, the kit's
+extra rules left out), routing, LVS and antennas clean (runs/017-lpm_level-signoff.txt).
+``make extra-drc-lpm_level`` then ran the kit's extra rules too (862 rules, 21 minutes at 4 cores,
+beside the top's detailed route rather than alone on the machine) and found no marker
+(runs/017-lpm_level-extra-drc.txt). The project's clock-width check on the final database
+passes: 536 trunk nets, closest neighbour 0.420 um, 0 misses.
+
+Top
+---
+
+The top read the partition's routed views (LEF, and Liberty written one corner a session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 017, 4e7c6a2
+   * - tree, WNS and hold
+     - -0.003 ns, +0.042 ns (register to register +0.374 ns)
+   * - global route before repair
+     - -0.589 ns
+   * - global route after repair (52 weak drivers buffered), WNS and hold
+     - +0.321 ns, +0.057 ns, overflow 0, 401,322 um2
+   * - detailed route at 8 threads
+     - 0 markers after 9 passes, 51 minutes (markers after passes 0, 3, 5, 8: 24,051, 802, 21, 0)
+   * - routed and extracted, WNS and hold
+     - +0.110 ns, +0.072 ns
+   * - ECO stage, final database extracted
+     - -0.755 ns (tns -37.21 ns), +0.072 ns, 0 markers, 0 clock spacing misses by the stage's own count
+
+The ECO stage's repair found 4 slew, 1 fanout and 5 capacitance violations on the routed wires
+and inserted 4 buffers in 10 nets. One of them, ``fanout13851``, an sg13g2_buf_1 inserted by the
+fanout repair on the fence table's clear net (from ``bist_done_reg``), drove 312 fF at 1.97 ns
+once routed. Repair could not judge it: its net had no parasitics (EST-0027), and setup repair
+reported no violation. The final extraction read -0.755 ns on ``bist_done_reg`` to
+``u_fence.fence[223]_reg``, 118 endpoints failing, where the routed extraction had read
++0.110 ns with or without the BIST enable held. The make signoff run's sign-off of the top was
+stopped once this was seen, with these results so far: setup -0.755 ns in func and bist at the slow
+corner on that path, capacitance 311.7 fF on ``fanout13851/X`` against 300 fF in every mode, the
+antenna check clean (its pending row then had nothing under it), and lock, design, size,
+placement, structure, bench, grid, crossings, parasitics, corners, coverage, exceptions, clocks,
+constrained, gatesim, sdc, macros, power and equiv passing; routing, LVS, drc, IR, rtl and
+mutants had not ended.
+
+The top's ECO stage now repairs, routes and extracts once more while its extraction misses setup
+or hold (commit 44c5aaa), so that the second round repairs on wires that include the first
+round's buffers.

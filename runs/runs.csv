@@ -73,3 +73,14 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 016-link-pins-straps-chains,f00fd7c with the floorplans of e516fee,lpm_top,eco_trial_on_abstract,0.200,0.00,0.011,,0,
 016-link-pins-straps-chains,f00fd7c with the top's north pins of e516fee,lpm_top,global_route_trial_on_run_015_abstract,-0.686,-30.28,0.065,0,,403588
 016-link-pins-straps-chains,8055bb0,lpm_level,eco_final_extracted_with_1ns_transition_limit,-0.722,-3.17,0.041,,3,
+017-weak-drivers-and-clock-spacing,00ad752,lpm_level,cts,0.103,0.00,0.045,,,352119
+017-weak-drivers-and-clock-spacing,00ad752,lpm_level,global_route_repaired,0.237,0.00,0.147,0,,376102
+017-weak-drivers-and-clock-spacing,00ad752,lpm_level,detailed_route_14_passes,,,,,0,
+017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_level,eco_routed_extracted,-0.028,-0.06,-0.003,,,
+017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_level,eco_final_extracted,0.137,0.00,0.049,,0,
+017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_level,signoff_record_pass,0.187,,0.049,,0,376546
+017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_top,cts,-0.003,-0.00,0.042,,,391609
+017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_top,global_route_repaired,0.321,0.00,0.057,0,,401322
+017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_top,detailed_route_9_passes,,,,,0,
+017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_top,eco_routed_extracted,0.110,0.00,0.072,,,
+017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_top,eco_final_extracted,-0.755,-37.21,0.072,,0,

@@ -14,35 +14,29 @@ exec openroad -no_init -no_splash -exit -threads $threads $flow_dir/extract_rout
 read_corner_spefs $build_dir/reports/routed.spef
 report_stage routed
 
-# Repair, route and extract, repeated once more while the extracted result misses setup or
-# hold. Repair cannot judge its own new buffers (EST-0027: their nets have no parasitics): in
-# run 017 repair_design split the fence table's clear net with an sg13g2_buf_1 (fanout13851),
-# which then drove 312 fF at 1.97 ns, and the final extraction read -0.755 ns where the routed
-# one had read +0.110 ns. A second round repairs on that extraction, where the buffer's net has
-# its wire.
-define_process_corner -ext_model_index 0 X
-set eco_rounds 2
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  eco_repair_timing 0.1 0.05
-  eco_route $build_dir/reports/eco_drc.rpt $fill_cells
-  # the clock-rule spacing beside the wires that the stage routed (see eco_clock_spacing)
-  eco_clock_spacing $build_dir/reports/eco_drc.rpt $fill_cells
-  check_antennas -report_file $build_dir/reports/antenna.rpt
-
-  # extracted timing at both corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/reports/final.spef
-  read_corner_spefs $build_dir/reports/final.spef
-  report_stage final
-  set setup_ns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold_ns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "ECO round %d: setup %.3f ns, hold %.3f ns" $round $setup_ns $hold_ns]
-  if {$setup_ns >= 0 && $hold_ns >= 0} {
-    break
-  }
-}
+# The ECO stage's repair_design cannot judge the buffers that it inserts (EST-0027: their nets
+# have no parasitics) and picks the smallest. In run 017 it split the fence table's clear net,
+# whose fanout the route stage's antenna diodes had taken over the Liberty's limit, with an
+# sg13g2_buf_1 (fanout13851; the net had 8 gates and 2 diodes) that then drove 312 fF at
+# 1.97 ns: the final extraction read -0.755 ns where the routed one read +0.110 ns. The two
+# smallest buffers are left out here.
+# A second round of repair on the first round's extraction was tried too and stopped the
+# detailed router on a diagonal wire at an output port (DRT-1010 on res_tag[5]).
+set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2]
+eco_repair_timing 0.1 0.05
+eco_route $build_dir/reports/eco_drc.rpt $fill_cells
+# the clock-rule spacing beside the wires that the stage routed (see eco_clock_spacing)
+eco_clock_spacing $build_dir/reports/eco_drc.rpt $fill_cells
+check_antennas -report_file $build_dir/reports/antenna.rpt
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/reports/final.spef
+read_corner_spefs $build_dir/reports/final.spef
+report_stage final
 report_clock_skew -digits 3

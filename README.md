@@ -74,12 +74,11 @@ runs/index.rst lists every run with its stage in words, runs/runs.csv holds one 
 
 | run | commit | level | stage | WNS (ns) | hold WNS (ns) | markers | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 014-fence-stage-and-corner-rc | f7be3a8 | lpm_top | `signoff run --only`, every check but drc | -0.024 | +0.092 | 1,062 router markers, 19 LVS shorts | |
-| 015-pin-field-and-eco | ba83618 | lpm_level | ECO stage on run 014's routed partition, full `signoff run --record`, SIGNOFF PASS | +0.072 | +0.027 | drc, routing and LVS clean, no antenna net | 373,645 |
-| 015-pin-field-and-eco | 3bf2c68 | lpm_level | detailed route, 14 passes (4 h 45 min) | | | 80 markers | |
-| 016-link-pins-straps-chains | e516fee | lpm_level | global route, after repair | -0.098 | +0.147 | overflow 0 | 375,693 |
-| 016-link-pins-straps-chains | e516fee | lpm_level | detailed route, 14 passes (1 h 50 min) | | | 4 markers | |
-| 016-link-pins-straps-chains | e516fee | lpm_level | ECO stage, final database extracted | -0.247 | +0.036 | 0 markers | |
-| 016-link-pins-straps-chains | 8055bb0 | lpm_level | ECO stage with a 1.0 ns transition limit (taken back) | -0.722 | +0.041 | 3 markers | |
-| 016-link-pins-straps-chains | floorplans of e516fee | lpm_top | trial on the partition's abstract, global route after repair | +0.317 | +0.016 | overflow 0 | 400,754 |
-| 016-link-pins-straps-chains | floorplans of e516fee | lpm_top | trial on the partition's abstract, detailed route and ECO stage | +0.200 | +0.011 | 0 markers | |
+| 016-link-pins-straps-chains | e516fee | lpm_level | ECO stage, final database extracted | -0.247 | +0.036 | 0 | |
+| 017-weak-drivers-and-clock-spacing | 00ad752 | lpm_level | global route after repair (81 weak drivers buffered) | +0.237 | +0.147 | overflow 0 | 376,102 |
+| 017-weak-drivers-and-clock-spacing | 00ad752 | lpm_level | detailed route, 14 passes (1 h 23 min) | | | 0 | |
+| 017-weak-drivers-and-clock-spacing | 4e7c6a2 | lpm_level | ECO stage, final database extracted | +0.137 | +0.049 | 0, and 0 clock spacing misses | |
+| 017-weak-drivers-and-clock-spacing | 4e7c6a2 | lpm_level | `make signoff-lpm_level SIGNOFF_ARGS=--record`: SIGNOFF PASS | +0.187 | +0.049 | drc (also with the kit's extra rules), routing, LVS clean | 376,546 |
+| 017-weak-drivers-and-clock-spacing | 4e7c6a2 | lpm_top | global route after repair (52 weak drivers buffered) | +0.321 | +0.057 | overflow 0 | 401,322 |
+| 017-weak-drivers-and-clock-spacing | 4e7c6a2 | lpm_top | detailed route, 9 passes (51 min) | | | 0 | |
+| 017-weak-drivers-and-clock-spacing | 4e7c6a2 | lpm_top | ECO stage, one round, final database extracted | -0.755 | +0.072 | 0 | |
