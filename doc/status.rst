@@ -11,14 +11,12 @@ RTL freeze was declared at 95568d1, after both levels had been taken through GDS
 Open
 ----
 
-* A full ``make signoff`` of both levels from a clean checkout on the present flow has not run end to end. Its order lets the partition's sign-off run beside the top's flow, and every stage's wall time goes to build/stage_times.csv.
-* The partition of run 016 (commit e516fee) is the first on the present floorplan to end its detailed route with few markers (4 after 14 passes, 1 h 50 min, against 80 in run 015). Its ECO stage left 0 router markers, but the final database reads -0.247 ns of setup and +0.036 ns of hold by the flow's extraction, on ``p3[67]_reg`` to ``out_best[1]_reg``. Sign-off has not yet run on it. The ECO stage's setup repair cannot judge its own edits: a swapped pin or a new buffer leaves its nets without parasitics (EST-0027), so the repair read +0.110 ns there. A transition limit of the flow's own in the ECO stage (1.0 ns) made repair_design string sg13g2_buf_1 repeaters along the weak drivers' wires, and the result read -0.722 ns, so it was taken back (runs/016).
-* The partition's worst paths have sg13g2_o21ai_1 cells driving 60 to 85 fF of routed wire at 0.9 to 1.3 ns, and 566 pins of the final database stand over 1 ns. The flow's repair before routing keeps to the Liberty's 2.5 ns transition limit and leaves such drivers. A strong buffer beside each weak driver of a long net, and a tighter transition target from placement on, are the next steps, and need a new pass of both levels.
-* The top has not been routed on the partition's routed views of the present floorplan. Its trial on the partition's placement abstract reads +0.317 ns at global route, routes to 0 markers and, through its ECO stage, ends at +0.200 ns and hold +0.011 ns (runs/016).
-* drc has not run on the present databases at either level. The top's drc of run 013 checked the kit's 512x64 SRAM cells inside each partition's GDS, where the partition's own drc takes them as black boxes, and found 16,384 Metal1 pin shapes off grid there. Sign-off counts a hardened block as checked only after its own run passes on the same GDS, which has not yet been tried.
-* The top's clock-trunk check found 16 misses on run 014, at the APB clock's pin and at the core clock's root net beside a lockup latch output. Both clock pins now stand apart with 2 um clear, but this has not been measured on a routed top.
-* Flat timing failed 2 of 6 mode and corner runs on run 014, on the partition's own setup path; not yet run on a final pair with the ECO stage.
-* The partition's ECO stage holds the untouched clock-rule nets, and the router keeps only the technology's spacing from them. On run 014's partition the project's clock-trunk check then found 19 misses, new wires 0.25 to 0.31 um from a held trunk against 0.42 um. Held stripes drawn wider by the rule's extra spacing were tried and left 22 markers where the plain stripes left 3 (runs/016), so this stays open.
+* The partition is signed off (run 017): ``make signoff`` built it from synthesis at commits 00ad752 and 4e7c6a2, and its sign-off, run again with ``--record`` on the same database, gave SIGNOFF PASS. Setup +0.187 ns, hold +0.049 ns, drc, routing, LVS and antennas clean, and the kit's extra DRC rules leave no marker. The project's utilization (58.51%), electromigration (worst Metal1 at 31.4% of the bar), clock-width (0 misses) and supply-report checks pass on it.
+* The top is not signed off. Run 017 took it on the partition's routed views to 0 router markers and +0.110 ns on its routed extraction, but the ECO stage's repair split the fence table's clear net with an sg13g2_buf_1 that it could not judge, and the final database read -0.755 ns; sign-off then failed setup and capacitance on that buffer, with every other check that had ended passing. The ECO stage now leaves the two smallest buffers out of its repair; its result and the top's full sign-off are recorded in runs/017 as they end.
+* A ``make signoff`` from a clean checkout has not yet run end to end. Run 017 ran it on the build cache: the partition's stages, its sign-off beside the top's flow and the top's flow to its views, then the top's ECO stage again after the fix above.
+* Flat timing and the cross-level clock skew check have not yet run on a final pair of the present floorplan (run 014's pair failed 2 of 6 flat runs on the partition's own setup path, since closed).
+* The top's clock-trunk check found 16 misses on run 014; the ECO stage's own count on run 017's top is 0, and the project's check has not yet run on it.
+* The kit's extra DRC rules have not run on the top. On the partition they ran beside the top's detailed route, not alone on the machine.
 
 Known weaknesses
 ----------------
@@ -28,6 +26,9 @@ Known weaknesses
 * The top's supply taps of VSS lie on the ring's inner side, behind the VDD side on TopMetal2, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD, and the top's LEF blocks TopMetal2 over the whole outline.
 * The top's sign-off power counts a hardened partition's current only from the partition's own sign-off run (``power.macro_mw`` defaults to it). The top's run of run 014 had no such run beside it, so its power (41.84 mW) and IR drop (0.225%) leave out the four partitions (about 88 mW). ``make signoff`` runs the partition's sign-off first.
 * The partition's TopMetal1 supply straps are judged for current density at neither level: the partition's own sign-off feeds its TopMetal1 pins as an ideal supply, and at the top they lie inside the partition's abstract, which the electromigration check leaves out. The supply report says so.
+* The ECO stage's repair_design counts antenna diodes as fanout (sign-off does not), and it picks the smallest buffer for a net whose wire it cannot see (EST-0027). At the top the two smallest buffers are now left out of that repair; the partition's ECO stage still allows them, and passed on run 017.
+* ``buffer_weak_drivers`` buffers a logic gate's net at global route when its output slew exceeds 0.7 ns on a path within 1.0 ns of failing. Both thresholds were set from run 016's worst paths and have not been varied.
+* The window's 32 gated entry clocks have their gates and root buffers beside the core clock's root, and their trunks crowd that corner of the band. The ECO stage's clock-spacing rounds cleared every miss there in run 017, and trial runs on run 016's partition left 19 to 27; the gates are not spread.
 * The flow's Metal5 capacitance fit (0.181 fF/um) is 27% under the extraction on long runs beside the read buses (runs/015). Repair at global route therefore leaves weak drivers on such nets, which the ECO stage then repairs.
 * Any detailed route on a routed database makes the router check the whole design again, and this OpenROAD reads routed clock-rule wires at default width. The ECO stage holds those nets as special wiring while it routes; only sign-off's routing, parasitics and LVS checks show that they came back whole.
 * The top's global routing needed extra iterations in every pass. Run 015's trials detoured one host input through the west margin, which run 016's matched link pins removed.

@@ -148,3 +148,15 @@ mutants had not ended.
 The top's ECO stage now repairs, routes and extracts once more while its extraction misses setup
 or hold (commit 44c5aaa), so that the second round repairs on wires that include the first
 round's buffers.
+
+Two further forms of the top's ECO stage were run:
+
+- Commit 44c5aaa repeated repair, route and extraction once more while the extraction missed
+  setup or hold. The second round's repair resized one cell, and its detailed route stopped on a
+  diagonal wire at an output port (``[ERROR DRT-1010] Unsupported non-orthogonal wire ... on net
+  res_tag[5]``), so the stage failed.
+- Commit e1dbf09 went back to one round and left sg13g2_buf_1 and sg13g2_buf_2 out of the stage's
+  repair. repair_design then split the same net (8 gates and 2 antenna diodes against the
+  Liberty's fanout limit of 8) with an sg13g2_dlygate4sd3_1, the smallest cell left that buffers,
+  which drove the same 312 fF with a 1.985 ns delay; the final extraction read -0.641 ns
+  (tns -25.52 ns), hold +0.072 ns, 0 router markers and 0 clock spacing misses.

@@ -19,10 +19,12 @@ report_stage routed
 # whose fanout the route stage's antenna diodes had taken over the Liberty's limit, with an
 # sg13g2_buf_1 (fanout13851; the net had 8 gates and 2 diodes) that then drove 312 fF at
 # 1.97 ns: the final extraction read -0.755 ns where the routed one read +0.110 ns. The two
-# smallest buffers are left out here.
-# A second round of repair on the first round's extraction was tried too and stopped the
-# detailed router on a diagonal wire at an output port (DRT-1010 on res_tag[5]).
-set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2]
+# smallest buffers are left out here, and the delay cells too, since with the buffers alone left
+# out it took an sg13g2_dlygate4sd3_1 (1.985 ns, -0.641 ns). Hold repair found nothing to do in
+# both runs. A second round of repair on the first round's extraction was tried as well and
+# stopped the detailed router on a diagonal wire at an output port (DRT-1010 on res_tag[5]).
+set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+  sg13g2_dlygate4sd3_1]
 eco_repair_timing 0.1 0.05
 eco_route $build_dir/reports/eco_drc.rpt $fill_cells
 # the clock-rule spacing beside the wires that the stage routed (see eco_clock_spacing)

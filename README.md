@@ -18,15 +18,15 @@ Each measured figure names the run and the commit that made it. Figures before d
 | partition latency, `in_` to `out_` | at most 6 cycles | 5 (`bench_latency_cycles`) | CI at b1381f3 |
 | throughput, no rebuild | 1000 lookups per kcycle | 1000 (`bench_lookups_per_kcycle`) | CI at b1381f3 |
 | throughput during a rebuild | at least 875 lookups per kcycle | 981 (`bench_rebuild_lookups_per_kcycle`) | CI at b1381f3 |
-| partition utilization | 56% on the routed database | 58.5% on the final database (376,546 um2 of cells in 643,566 um2 of core beside the banks, sign-off's cell area) | run 017, 4e7c6a2 |
+| partition utilization | 56% on the routed database | 58.51% on the final database (16,716 cells, 376,546 um2, over 643,558 um2 of core less the four banks; `make check-util-lpm_level`) | run 017, 4e7c6a2 |
 | outline | partition at most 1,267,000 um2, top at most 6,545,000 um2 | 1,243,966 um2 and 6,467,600 um2 | run 015, 3bf2c68 |
 | plain top-level channels | at most 40 um | 39.84 um by construction | runs/009, 1232763 |
 | sizes | about 77,000 cells and 18 SRAMs as placed | partition 9,980 cells after synthesis and 16,449 placed; top's own logic 18,271 after synthesis and 24,842 placed; 90,638 placed in all (four partitions and the top), with 18 SRAMs. Placed counts include 1,759 antenna diodes and 1,876 tie cells, and leave out fill (doc/spec.rst, Window depth and cells) | run 014, f7be3a8 |
 | cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.276 ns (slow) and +0.153 ns (fast), flat on the final netlists and SPEF (`make check-clock-skew`) | run 014, f7be3a8 |
-| static IR drop | 0.6% partition, 1.0% top, at peak power | both pass at sign-off (top 0.225%), but the top's run of run 014 counted no partition current, since the partition's own sign-off run was not beside it; see doc/status.rst | run 014, f7be3a8 |
-| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 30.7% of the bar after the ECO stage (30.6% before); top: worst Metal1 at 25.7% of the bar (`check/em.py` on sign-off's current files) | runs 015 (ba83618) and 014 (f7be3a8) |
+| static IR drop | 0.6% partition, 1.0% top, at peak power | partition: VDD 0.064%, VSS 0.053% at sign-off (runs/017-power-lpm_level.rst); top: 0.225% on run 014, which counted no partition current | run 017 (4e7c6a2); run 014 (f7be3a8) |
+| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 31.4% of the bar (`check/em.py` on sign-off's current files, runs/017-power-lpm_level.rst); top: worst Metal1 at 25.7% of the bar on run 014 | run 017 (4e7c6a2); run 014 (f7be3a8) |
 | clock trunks | twice minimum width and spacing | partition: 0 misses, closest neighbour 0.420 um (`check/clock_width.tcl` on the final database); top: 16 misses on run 014 | run 017 (4e7c6a2); run 014 |
-| DRC, LVS, antennas | clean | partition after the ECO stage (run 014's database): drc with no marker (the kit's extra rules left out, as the command's release bar does over 10,000 cells), routing and LVS clean, no antenna net; top: 0 router markers in run 016's trial on the partition's abstract (2 and 63 in run 015's, 1,062 in run 014), drc not run; partition of the present floorplan: 4 markers after its route stage and 0 after the ECO stage, drc not run; run 013's top had 75 metal markers, 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells and 64 TopMetal2 supply pins off grid (now on a 10 nm grid) | run 015 (ba83618, b1381f3), run 013 |
+| DRC, LVS, antennas | clean | partition: drc (590 rules) and the kit's extra rules (862) with no marker, routing and LVS clean, no antenna net; top: 0 router markers after its route stage, drc not yet run on the present floorplan (run 013's top had 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells within the partitions) | run 017 (4e7c6a2); run 013 |
 | BIST on all 18 macros in the final netlist | passes | passes on the top's and the partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`): all 18 fail bits clear, a stuck read-data bit on `u_level4` bank 2 sets bit 10 alone, and `BIST_INVERT` sets all 18 | run 014's netlists, 3366fe0 |
 | mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 (19 of 20 control); the survivors are argued equivalent in doc/status.rst | CI at b1381f3 |
 
@@ -34,7 +34,7 @@ Each measured figure names the run and the commit that made it. Figures before d
 
 Closed: the specification, the interface manual, the design review table with the review of the fence table's request register, the integration notes, the protocol models (both run on the present RTL), the RTL of both levels (frozen at 95568d1, with one later change and its reason in doc/status.rst), both testbenches with their reference model, the constraints of the three modes at both levels, and the flow of both levels from synthesis to GDS and hand-off views (`make handoff`).
 
-Open (doc/status.rst gives each with its figure): a full `make signoff` of both levels from a clean checkout, which has not run end to end; the partition's setup on the present floorplan (-0.247 ns after the ECO stage, weak drivers on long routed nets); the top's pass on the partition's routed views; drc at both levels on the present databases; the top's clock-trunk spacing and flat timing on final netlists; the ECO stage's clock-trunk spacing.
+Open (doc/status.rst gives each with its figure): the top's sign-off on run 017 (its first ECO stage left a buffer that it could not judge, -0.755 ns; the stage now leaves the two smallest buffers out of its repair); flat timing and the cross-level skew on a final pair; the top's clock-trunk check; the kit's extra DRC rules at the top; a `make signoff` from a clean checkout end to end, and release 1.0.
 
 ## Tools
 
