@@ -12,10 +12,9 @@ Open
 ----
 
 * The partition is signed off (run 017): ``make signoff`` built it from synthesis at commits 00ad752 and 4e7c6a2, and its sign-off, run again with ``--record`` on the same database, gave SIGNOFF PASS. Setup +0.187 ns, hold +0.049 ns, drc, routing, LVS and antennas clean, and the kit's extra DRC rules leave no marker. The project's utilization (58.51%), electromigration (worst Metal1 at 31.4% of the bar), clock-width (0 misses) and supply-report checks pass on it.
-* The top is not signed off. Run 017 took it on the partition's routed views to 0 router markers and +0.110 ns on its routed extraction, but the ECO stage's repair split the fence table's clear net with an sg13g2_buf_1 that it could not judge, and the final database read -0.755 ns; sign-off then failed setup and capacitance on that buffer, with every other check that had ended passing. The ECO stage now leaves the two smallest buffers out of its repair; its result and the top's full sign-off are recorded in runs/017 as they end.
+* The top is signed off on run 017's database (commit 9c42331): ``make signoff-lpm_top SIGNOFF_ARGS=--record`` gave SIGNOFF PASS, setup +0.109 ns, hold +0.081 ns, drc, LVS (the partition inside it too), routing, antennas and IR clean. Its first two ECO stages left a cell that repair could not judge on the fence table's clear net (-0.755 and -0.641 ns); the stage now leaves the two smallest buffers and the delay cells out of its repair. The project's clock-width, TopMetal2 spacing and tap checks pass on it.
 * A ``make signoff`` from a clean checkout has not yet run end to end. Run 017 ran it on the build cache: the partition's stages, its sign-off beside the top's flow and the top's flow to its views, then the top's ECO stage again after the fix above.
-* Flat timing and the cross-level clock skew check have not yet run on a final pair of the present floorplan (run 014's pair failed 2 of 6 flat runs on the partition's own setup path, since closed).
-* The top's clock-trunk check found 16 misses on run 014; the ECO stage's own count on run 017's top is 0, and the project's check has not yet run on it.
+* Flat timing, the cross-level clock skew check and the top's electromigration check and supply report have not yet run on run 017's final pair (run 014's pair failed 2 of 6 flat runs on the partition's own setup path, since closed).
 * The kit's extra DRC rules have not run on the top. On the partition they ran beside the top's detailed route, not alone on the machine.
 
 Known weaknesses

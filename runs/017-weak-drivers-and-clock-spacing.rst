@@ -160,3 +160,43 @@ Two further forms of the top's ECO stage were run:
   Liberty's fanout limit of 8) with an sg13g2_dlygate4sd3_1, the smallest cell left that buffers,
   which drove the same 312 fF with a 1.985 ns delay; the final extraction read -0.641 ns
   (tns -25.52 ns), hold +0.072 ns, 0 router markers and 0 clock spacing misses.
+
+Sign-off of the top of e1dbf09 (``make signoff-lpm_top SIGNOFF_ARGS=--record``, 21.5 minutes at 8
+cores) failed only slack and electrical, both on that one cell:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed, 228 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout13851/X 312 fF (at most 300)
+   FAIL  slack        58 of 60 items passed, 233 s
+           fail setup/func/slow_1p08V_125C: -0.64101 ns (at least 0), bist_done_reg/Q to u_fence.fence[223]_reg/D; 95 of 7013 endpoints miss, by 25.52 ns in all
+   PASS  routing      6 of 6 items passed, 964 s
+   PASS  ir           2 of 2 items passed, 1010 s
+   PASS  lvs          12 of 12 items passed, 1222 s
+   PASS  drc          3 of 3 items passed, 1289 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL lpm_top (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+drc passed at the top with the partition's GDS inside it: the 16,384 Metal1 pin shapes off grid
+that run 013's top drc found inside the kit's SRAM cells within the partitions did not appear
+once the partition had its own passing sign-off run on the same GDS. Hold passed in every mode.
+
+Commit 9c42331 leaves the three delay cells out of the ECO stage's repair as well. A trial of
+that stage on the same routed top (4 threads, outside make) read +0.109 ns, hold +0.072 ns, 0
+router markers and 0 clock spacing misses on its final extraction.
+
+Top sign-off
+------------
+
+``make signoff-lpm_top SIGNOFF_ARGS=--record`` on the top of 9c42331 (its ECO stage rerun, final
+extraction +0.109 ns, hold +0.072 ns) gave SIGNOFF PASS in 20 minutes at 8 cores: setup
++0.109 ns and hold +0.081 ns over every mode and corner, electrical, routing, LVS (the partition
+inside it too), drc, antennas and IR clean, 130.05 mW (runs/017-lpm_top-signoff.txt). The
+project's clock-width (142 trunk nets, closest neighbour 0.420 um, 0 misses), TopMetal2 spacing
+and tap checks pass on it. Flat timing, the cross-level skew check, the top's electromigration
+and supply report, and the kit's extra DRC rules at the top have not run on it.
+
+.. image:: lpm_top-run017-band.png
+
+Both levels are now signed off, but each by a sign-off run with ``--record`` after the make
+signoff run, not by one ``make signoff`` from a clean checkout.

@@ -636,3 +636,143 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - 3 markers
      -  
+   * - 017-weak-drivers-and-clock-spacing
+     - 00ad752
+     - lpm_level
+     - clock tree
+     - +0.103
+     - 0.00
+     - +0.045
+     -  
+     -  
+     - 352,119
+   * - 017-weak-drivers-and-clock-spacing
+     - 00ad752
+     - lpm_level
+     - global route, after repair (81 weak drivers buffered)
+     - +0.237
+     - 0.00
+     - +0.147
+     - 0
+     -  
+     - 376,102
+   * - 017-weak-drivers-and-clock-spacing
+     - 00ad752
+     - lpm_level
+     - detailed route, 14 passes (1 h 23 min)
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 017-weak-drivers-and-clock-spacing
+     - 4e7c6a2
+     - lpm_level
+     - ECO stage, routed wires extracted before repair
+     - -0.028
+     - -0.06
+     - -0.003
+     -  
+     -  
+     -  
+   * - 017-weak-drivers-and-clock-spacing
+     - 4e7c6a2
+     - lpm_level
+     - ECO stage, final database extracted
+     - +0.137
+     - 0.00
+     - +0.049
+     -  
+     - 0 markers
+     -  
+   * - 017-weak-drivers-and-clock-spacing
+     - 4e7c6a2
+     - lpm_level
+     - sign-off with --record, SIGNOFF PASS
+     - +0.187
+     -  
+     - +0.049
+     -  
+     - 0
+     - 376,546
+   * - 017-weak-drivers-and-clock-spacing
+     - 4e7c6a2
+     - lpm_top
+     - clock tree
+     - -0.003
+     - -0.00
+     - +0.042
+     -  
+     -  
+     - 391,609
+   * - 017-weak-drivers-and-clock-spacing
+     - 4e7c6a2
+     - lpm_top
+     - global route, after repair (52 weak drivers buffered)
+     - +0.321
+     - 0.00
+     - +0.057
+     - 0
+     -  
+     - 401,322
+   * - 017-weak-drivers-and-clock-spacing
+     - 4e7c6a2
+     - lpm_top
+     - detailed route, 9 passes (51 min)
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 017-weak-drivers-and-clock-spacing
+     - 4e7c6a2
+     - lpm_top
+     - ECO stage, routed wires extracted before repair
+     - +0.110
+     - 0.00
+     - +0.072
+     -  
+     -  
+     -  
+   * - 017-weak-drivers-and-clock-spacing
+     - 4e7c6a2
+     - lpm_top
+     - ECO stage, final database extracted (a buf_1 it could not judge)
+     - -0.755
+     - -37.21
+     - +0.072
+     -  
+     - 0 markers
+     -  
+   * - 017-weak-drivers-and-clock-spacing
+     - e1dbf09
+     - lpm_top
+     - ECO stage with buf_1 and buf_2 left out, final database extracted
+     - -0.641
+     - -25.52
+     - +0.072
+     -  
+     - 0 markers
+     -  
+   * - 017-weak-drivers-and-clock-spacing
+     - e1dbf09
+     - lpm_top
+     - sign-off, failed slack and electrical on one ECO cell
+     - -0.641
+     -  
+     - +0.072
+     -  
+     - 0
+     -  
+   * - 017-weak-drivers-and-clock-spacing
+     - 9c42331
+     - lpm_top
+     - ECO stage with buffers and delay cells left out, final database extracted
+     - +0.109
+     - 0.00
+     - +0.072
+     -  
+     - 0 markers
+     -  

@@ -84,3 +84,7 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_top,detailed_route_9_passes,,,,,0,
 017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_top,eco_routed_extracted,0.110,0.00,0.072,,,
 017-weak-drivers-and-clock-spacing,4e7c6a2,lpm_top,eco_final_extracted,-0.755,-37.21,0.072,,0,
+017-weak-drivers-and-clock-spacing,e1dbf09,lpm_top,eco_final_extracted_buf_1_2_left_out,-0.641,-25.52,0.072,,0,
+017-weak-drivers-and-clock-spacing,e1dbf09,lpm_top,signoff_fail_slack_electrical,-0.641,,0.072,,0,
+017-weak-drivers-and-clock-spacing,9c42331,lpm_top,eco_final_extracted_buffers_and_delay_cells_left_out,0.109,0.00,0.072,,0,
+017-weak-drivers-and-clock-spacing,9c42331,lpm_top,signoff_record_pass,0.109,,0.081,,0,402080

@@ -18,16 +18,16 @@ lpm_top,bench_lookups_per_kcycle,1000
 lpm_top,bench_rebuild_end_ns,171276
 lpm_top,bench_rebuild_lookups_per_kcycle,981
 lpm_top,bench_rebuild_start_ns,156954
-lpm_top,cell_area_um2,402087
+lpm_top,cell_area_um2,402078
 lpm_top,core_area_um2,6.30614e+06
 lpm_top,die_area_um2,6.4675e+06
 lpm_top,excepted_endpoints,4412
 lpm_top,exceptions,33
-lpm_top,hold_slack_ns,0.08132
+lpm_top,hold_slack_ns,0.081346
 lpm_top,max_delays_ns,58.695
 lpm_top,period_ns,8.695
-lpm_top,power_mw,130.046
-lpm_top,setup_slack_ns,-0.641013
+lpm_top,power_mw,130.049
+lpm_top,setup_slack_ns,0.10935
 lpm_top,synth_cells,18265
 lpm_top,timed_endpoints,27048
-lpm_top,wire_length_um,2.76285e+06
+lpm_top,wire_length_um,2.76292e+06

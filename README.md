@@ -2,9 +2,9 @@
 
 Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router, in IHP SG13G2 at 115 MHz. It accepts one lookup per cycle (32-bit destination, 16-bit tag) and returns the 32-bit next-hop entry 30 cycles later. The hardened top level `lpm_top` holds the root table, the next-hop table, the fence table, the image walker, the APB registers and the March C- memory BIST controller, and four placements of one hardened trie-level partition `lpm_level` (`u_level2` to `u_level5`), each with four 512x64 SEC-DED node banks. There are 18 SRAM macros in all.
 
-![lpm_level, run 017's final database](runs/lpm_level-run017.png)
+![lpm_top, the band's cells on run 017's final database](runs/lpm_top-run017-band.png)
 
-The partition `lpm_level` is **signed off**. Run 017's `make signoff` built it from synthesis; its sign-off in that run failed only on a pending row that no longer applied and on the recorded wire length (2.8% over), and `make signoff-lpm_level SIGNOFF_ARGS=--record` on the same database then gave SIGNOFF PASS (runs/017-lpm_level-signoff.txt). The kit's extra DRC rules leave no marker on its GDS. The top `lpm_top` is **not signed off**: run 017 is taking it through its flow on the partition's routed views. The open items are below and in doc/status.rst; signoff/pending lists every sign-off item that still fails.
+Both levels are **signed off** on run 017's databases: `signoff run` gave SIGNOFF PASS at `lpm_level` (setup +0.187 ns, hold +0.049 ns) and at `lpm_top` on the partition's routed views (setup +0.109 ns, hold +0.081 ns), with drc, LVS, routing, antennas and IR clean (runs/017-lpm_level-signoff.txt, runs/017-lpm_top-signoff.txt). Each passing run was `make signoff-<level> SIGNOFF_ARGS=--record` on the build of run 017's `make signoff`, after that run's own sign-off of the partition failed only on a stale pending row and the recorded wire length, and after the top's ECO stage was fixed twice; one `make signoff` from a clean checkout has not yet run end to end, and release 1.0 is not made. The kit's extra DRC rules leave no marker on the partition and have not run at the top. The open items are below and in doc/status.rst; signoff/pending lists what still fails.
 
 ## Targets
 
@@ -13,8 +13,8 @@ Each measured figure names the run and the commit that made it. Figures before d
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | sign-off WNS +0.187 ns (SIGNOFF PASS); the flow read +0.137 ns on its final extraction | run 017, 00ad752 and 4e7c6a2 |
-| core clock, top | 8.695 ns | sign-off WNS -0.024 ns in func and bist (1 endpoint, `signoff run --only`); run 016's trial on the partition's abstract: +0.317 ns at global route, +0.200 ns on the ECO stage's extracted final database (estimates, abstract timing) | run 014, f7be3a8; run 016, floorplans of e516fee |
-| hold at the fast corner | no violation | partition +0.049 ns at sign-off; top +0.092 ns on the partition's views (run 014), +0.011 ns in run 016's trial on the abstract | run 017 (00ad752, 4e7c6a2); runs 014 (f7be3a8), 016 |
+| core clock, top | 8.695 ns | sign-off WNS +0.109 ns in every mode (SIGNOFF PASS) | run 017, 9c42331 |
+| hold at the fast corner | no violation | partition +0.049 ns, top +0.081 ns at sign-off | run 017 (4e7c6a2, 9c42331) |
 | partition latency, `in_` to `out_` | at most 6 cycles | 5 (`bench_latency_cycles`) | CI at b1381f3 |
 | throughput, no rebuild | 1000 lookups per kcycle | 1000 (`bench_lookups_per_kcycle`) | CI at b1381f3 |
 | throughput during a rebuild | at least 875 lookups per kcycle | 981 (`bench_rebuild_lookups_per_kcycle`) | CI at b1381f3 |
@@ -25,8 +25,8 @@ Each measured figure names the run and the commit that made it. Figures before d
 | cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.276 ns (slow) and +0.153 ns (fast), flat on the final netlists and SPEF (`make check-clock-skew`) | run 014, f7be3a8 |
 | static IR drop | 0.6% partition, 1.0% top, at peak power | partition: VDD 0.064%, VSS 0.053% at sign-off (runs/017-power-lpm_level.rst); top: 0.225% on run 014, which counted no partition current | run 017 (4e7c6a2); run 014 (f7be3a8) |
 | supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 31.4% of the bar (`check/em.py` on sign-off's current files, runs/017-power-lpm_level.rst); top: worst Metal1 at 25.7% of the bar on run 014 | run 017 (4e7c6a2); run 014 (f7be3a8) |
-| clock trunks | twice minimum width and spacing | partition: 0 misses, closest neighbour 0.420 um (`check/clock_width.tcl` on the final database); top: 16 misses on run 014 | run 017 (4e7c6a2); run 014 |
-| DRC, LVS, antennas | clean | partition: drc (590 rules) and the kit's extra rules (862) with no marker, routing and LVS clean, no antenna net; top: 0 router markers after its route stage, drc not yet run on the present floorplan (run 013's top had 16,384 Metal1 pin shapes off grid inside the kit's SRAM cells within the partitions) | run 017 (4e7c6a2); run 013 |
+| clock trunks | twice minimum width and spacing | 0 misses at both levels, closest neighbour 0.420 um (`check/clock_width.tcl` on the final databases) | run 017 (4e7c6a2, 9c42331) |
+| DRC, LVS, antennas | clean | both levels: drc, routing, LVS and antennas clean at sign-off (the top with the partition's GDS inside); the kit's extra rules leave no marker on the partition and have not run at the top | run 017 (4e7c6a2, 9c42331) |
 | BIST on all 18 macros in the final netlist | passes | passes on the top's and the partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`): all 18 fail bits clear, a stuck read-data bit on `u_level4` bank 2 sets bit 10 alone, and `BIST_INVERT` sets all 18 | run 014's netlists, 3366fe0 |
 | mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 (19 of 20 control); the survivors are argued equivalent in doc/status.rst | CI at b1381f3 |
 
@@ -34,7 +34,7 @@ Each measured figure names the run and the commit that made it. Figures before d
 
 Closed: the specification, the interface manual, the design review table with the review of the fence table's request register, the integration notes, the protocol models (both run on the present RTL), the RTL of both levels (frozen at 95568d1, with one later change and its reason in doc/status.rst), both testbenches with their reference model, the constraints of the three modes at both levels, and the flow of both levels from synthesis to GDS and hand-off views (`make handoff`).
 
-Open (doc/status.rst gives each with its figure): the top's sign-off on run 017 (its first ECO stage left a buffer that it could not judge, -0.755 ns; the stage now leaves the two smallest buffers out of its repair); flat timing and the cross-level skew on a final pair; the top's clock-trunk check; the kit's extra DRC rules at the top; a `make signoff` from a clean checkout end to end, and release 1.0.
+Open (doc/status.rst gives each with its figure): one `make signoff` from a clean checkout end to end and release 1.0; flat timing, cross-level skew, the top's electromigration and supply report on run 017's pair; the kit's extra DRC rules at the top.
 
 ## Tools
 
@@ -82,3 +82,6 @@ runs/index.rst lists every run with its stage in words, runs/runs.csv holds one 
 | 017-weak-drivers-and-clock-spacing | 4e7c6a2 | lpm_top | global route after repair (52 weak drivers buffered) | +0.321 | +0.057 | overflow 0 | 401,322 |
 | 017-weak-drivers-and-clock-spacing | 4e7c6a2 | lpm_top | detailed route, 9 passes (51 min) | | | 0 | |
 | 017-weak-drivers-and-clock-spacing | 4e7c6a2 | lpm_top | ECO stage, one round, final database extracted | -0.755 | +0.072 | 0 | |
+| 017-weak-drivers-and-clock-spacing | e1dbf09 | lpm_top | ECO stage with buf_1 and buf_2 left out; sign-off failed only slack and electrical on one ECO cell (drc, LVS, routing, IR passed) | -0.641 | +0.072 | 0 | |
+| 017-weak-drivers-and-clock-spacing | 9c42331 | lpm_top | ECO stage with buffers and delay cells left out, final database extracted | +0.109 | +0.072 | 0, and 0 clock spacing misses | |
+| 017-weak-drivers-and-clock-spacing | 9c42331 | lpm_top | `make signoff-lpm_top SIGNOFF_ARGS=--record`: SIGNOFF PASS | +0.109 | +0.081 | drc, routing, LVS clean | 402,080 |
