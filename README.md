@@ -27,7 +27,7 @@ Each measured figure names the run and the commit that made it. Figures before d
 | supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | partition: worst Metal1 at 31.4% of the bar (`check/em.py` on sign-off's current files, runs/017-power-lpm_level.rst); top: worst Metal1 at 25.7% of the bar on run 014 | run 017 (4e7c6a2); run 014 (f7be3a8) |
 | clock trunks | twice minimum width and spacing | 0 misses at both levels, closest neighbour 0.420 um (`check/clock_width.tcl` on the final databases) | run 017 (4e7c6a2, 9c42331) |
 | DRC, LVS, antennas | clean | both levels: drc, routing, LVS and antennas clean at sign-off (the top with the partition's GDS inside); the kit's extra rules leave no marker on the partition and have not run at the top | run 017 (4e7c6a2, 9c42331) |
-| BIST on all 18 macros in the final netlist | passes | passes on the top's and the partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`): all 18 fail bits clear, a stuck read-data bit on `u_level4` bank 2 sets bit 10 alone, and `BIST_INVERT` sets all 18 | run 014's netlists, 3366fe0 |
+| BIST on all 18 macros in the final netlist | passes | passes on the top's and the partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`, 3 of 3 cases): all 18 fail bits clear, an injected stuck bit sets its macro's bit alone, `BIST_INVERT` sets all 18. Run on run 017's partition netlist and the top netlist of e1dbf09, whose ECO stage the last run replaced; not yet run on the top netlist of 9c42331 | run 017 |
 | mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 (19 of 20 control); the survivors are argued equivalent in doc/status.rst | CI at b1381f3 |
 
 ## Status
