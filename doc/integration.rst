@@ -227,37 +227,33 @@ In ``shift`` the lookup, result and host ports keep their mission budgets at the
      - 10 ns
      - 39.75 ns
 
-The mean clock arrival at the port registers, from the clock pin, is given below as sign-off measured it on run 014 in mode ``func`` (the other modes agree within 2 ps). The spread is the largest distance of one port register's arrival from the mean at any corner. The chip's clock tree can balance its own registers at the block against these arrivals. Run 014 has the first floorplan, and the current one moves both clock pins, so these figures will change.
+The port budgets above count from the mean clock arrival at the block's registers of each clock. The table gives that arrival, from the clock pin, as sign-off measured it on run 018 (the release run) in mode ``func``: its figures ``clock_arrival_CLOCK_MODE_CORNER_ns``, from which it times the budgets; the other modes agree within 3 ps. The last column is sign-off's ``port_skew_ns`` figure of the level. The chip's clock tree can balance its own registers at the block against these arrivals.
 
-.. list-table:: Clock arrival at the port registers, run 014
+.. list-table:: Mean clock arrival, run 018
    :header-rows: 1
 
    * - level, clock
-     - port registers
      - slow
      - typical
      - fast
-     - spread
-   * - ``lpm_top``, ``clk``
-     - 253
-     - 2.680 ns
-     - 1.631 ns
-     - 1.046 ns
-     - 0.078 ns
+     - port skew (level)
    * - ``lpm_top``, ``pclk``
-     - 81
-     - 0.588 ns
-     - 0.364 ns
-     - 0.233 ns
-     - 0.009 ns
+     - 0.594 ns
+     - 0.367 ns
+     - 0.235 ns
+     - 0.149 ns
+   * - ``lpm_top``, ``clk``
+     - 2.706 ns
+     - 1.649 ns
+     - 1.056 ns
+     - 0.149 ns
    * - ``lpm_level``, ``clk``
-     - 748
-     - 1.882 ns
-     - 1.158 ns
-     - 0.753 ns
-     - 0.175 ns
+     - 1.698 ns
+     - 1.049 ns
+     - 0.683 ns
+     - 0.166 ns
 
-Inside the top, the partitions' registers were clocked at most 0.276 ns (slow) and 0.153 ns (fast) after the mean arrival at the top's own registers on run 014, against a bar of 300 ps (``make check-clock-skew``).
+Inside the top, the partitions' registers were clocked at most +0.173 ns (slow) and +0.108 ns (fast) after the mean arrival at the top's own registers on run 018, against a bar of 300 ps (``make check-clock-skew``, flat on the final netlists and SPEF).
 
 Power
 -----
@@ -282,7 +278,7 @@ The block has one supply, VDD at 1.2 V, and VSS. The supply enters at 20 taps on
 
 Note that the VSS taps lie on the inner ring side, behind the VDD side on the same layer, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD. The abstract also obstructs TopMetal2 over the whole outline apart from the tap pins, including the 1.12 um between the die edge and the VDD taps. How the chip's grid reaches the VSS taps is not yet settled.
 
-.. list-table:: Power and static drop at sign-off, run 014 (workload run, typical corner)
+.. list-table:: Power and static drop at sign-off, run 018 (workload's peak window, typical corner)
    :header-rows: 1
 
    * - level
@@ -290,15 +286,15 @@ Note that the VSS taps lie on the inner ring side, behind the VDD side on the sa
      - drop on VDD, VSS
      - limit
    * - ``lpm_level``, with ideal supplies at its TopMetal1 pins
-     - 22.0 mW
-     - 0.057%, 0.040%
+     - 22.06 mW
+     - 0.064%, 0.053%
      - 0.6%
-   * - ``lpm_top``, its own cells and SRAMs
-     - 41.84 mW
-     - 0.213%, 0.225%
+   * - ``lpm_top``, its own cells and SRAMs and the four partitions
+     - 130.05 mW
+     - 0.533%, 0.499%
      - 1.0%
 
-The partition's Liberty views carry no power data, so the top's sign-off figures count no current for the four partitions. The block as a whole draws about 130 mW (estimate, the sum of the two rows with four partitions). The flow's own solver, with each partition drawing 21.8 mW, gave 0.39% on VDD and 0.45% on VSS for the top's grid of run 013 (estimate).
+The top's sign-off counts each partition as a load of the power that the partition's own sign-off run gave, drawn at its supply pins, so the top's figure is the whole block's. The drops of the two levels add: at 1.25 times the peak power their sums are 0.745% (VDD) and 0.691% (VSS), against 2% of 1.2 V. runs/018-power-lpm_level.rst and runs/018-power-lpm_top.rst give the figures with the current density of every supply layer, and say what is estimated.
 
 Routing layers
 --------------
@@ -373,10 +369,10 @@ Test
      - chain
    * - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 7
      - ``clk``
-     - a segment of the top, then chain k of ``u_level2`` to ``u_level5`` in turn, with a lockup latch at each partition's entry. Each partition chain holds 441 flip-flops (run 014), and the longest whole chain held 2,124 (run 012).
+     - a segment of the top, then chain k of ``u_level2`` to ``u_level5`` in turn, with a lockup latch at each partition's entry. Each partition chain holds 441 flip-flops, and the whole chains hold 2,129 to 2,131 flip-flops with 4 lockup latches (run 018).
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``pclk``
-     - the APB chain, 95 flip-flops (run 012)
+     - the APB chain, 95 flip-flops (run 018)
    * - ``scan_en``
      - static
      - shift enable of every chain and test enable of every clock gate
@@ -384,7 +380,7 @@ Test
      - static
      - high throughout scan test
 
-The fence table's second request register (run 014) added flip-flops to the top's segments after run 012, and the top's scan shift has not been simulated since, so the whole chains are now longer than that.
+``make check-scan-lpm_top`` shifts every chain of the top's final netlist with the partitions' final netlists inside it (zero delay) and compares what comes out: on run 018 it passed with 17135 flip-flops on chains.
 
 Memory BIST needs no test pin. It runs on ``clk`` at 115 MHz and is controlled over APB, and its timing is that of mode ``bist``. Software starts it, waits for it and reads its result as given under `Memory BIST`_. Inside the block, the controller at the top drives each partition's ``bist_`` bus, and every macro reports into one bit of ``BIST_RESULT``.
 

@@ -402,21 +402,21 @@ The window depth W is the design's sizing parameter. Each entry holds an 11-bit 
      - ``cells`` in the limits
    * - ``lpm_level``
      - 16,000
-     - 9,980
-     - 16,449
+     - 9,976
+     - 16,716
      - 32,000
    * - ``lpm_top`` (own cells)
      - 13,000
-     - 18,271
-     - 24,842
+     - 18,265
+     - 25,197
      - 26,000
    * - engine (four partitions and the top)
      - 77,000
-     - 58,191
-     - 90,638
+     - 58,169
+     - 92,061
      -
 
-The planned sizes were estimates. The design is what the table's measured columns give, from run 014 (commit f7be3a8): cells after synthesis without ABC's buffers, and standard cells as placed on the routed database, fill left out and antenna diodes (209 in each partition, 923 at the top) and tie cells (425 and 176) counted. W is at its maximum of 32, so the partition cannot be brought nearer its plan, and no logic is added to reach a size. The top's own logic is above its plan, mostly in the fence table's 256 versions and fence bits. The placed engine is 90,638 standard cells with 18 SRAMs, against the statement's 77,000. Placement adds about 65% to the partition's synthesized count (the clock tree, repair buffers, scan, ties and diodes) and 36% to the top's. The locked ``cells`` figure is twice the plan, and the outline was fixed at RTL freeze.
+The planned sizes were estimates. The design is what the table's measured columns give, as sign-off counted them on run 018 (release 1.0, commit 755efb3): its ``synth_cells`` (the synthesized netlist's cells) and ``placed_cells`` (standard cells on the final routed database, fill left out, antenna diodes and tie cells counted; 243 diodes in each partition and 1016 at the top). W is at its maximum of 32, so the partition cannot be brought nearer its plan, and no logic is added to reach a size. The top's own logic is above its plan, mostly in the fence table's 256 versions and fence bits. The placed engine is 92,061 standard cells with 18 SRAMs, against the statement's 77,000. Placement adds about 68% to the partition's synthesized count (the clock tree, repair buffers, scan, ties and diodes) and 38% to the top's. The locked ``cells`` figure is twice the plan, and the outline was fixed at RTL freeze.
 
 Protocol models
 ---------------

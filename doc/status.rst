@@ -8,14 +8,17 @@ RTL freeze
 
 RTL freeze was declared at 95568d1, after both levels had been taken through GDS and ``signoff run`` on that RTL (runs 011 to 013). A later RTL change needs a reason from a report, a review or a failing test. One change has been made since. f7be3a8 adds a second request register to the fence table, so that its 256-way version read and its compare fall in separate cycles. The reason was the top's sign-off setup report of run 013, -0.543 ns on that path, which repair at the tree and at global route did not close. A trial at global route went from -0.242 to +0.318 ns (runs/014). The table now acts on a fence request two cycles after it arrives. The change was reviewed afresh ("Sancerre-LPM design review", Fence table request register), and the pipeline model now contains both request stages and passes ("Sancerre-LPM protocol models").
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it into an empty build folder (run 018, 4 h 38 min at 8 threads, alone on the machine) gave SIGNOFF PASS at ``lpm_level`` (setup +0.187 ns, hold +0.049 ns) and at ``lpm_top`` (setup +0.109 ns, hold +0.081 ns), and every one of the project's own simulation and physical checks passed on the same build. signoff/pending is empty. "Sancerre-LPM release 1.0" gives the verdicts, the own checks and what was not run.
+
 Open
 ----
 
-* The partition is signed off (run 017): ``make signoff`` built it from synthesis at commits 00ad752 and 4e7c6a2, and its sign-off, run again with ``--record`` on the same database, gave SIGNOFF PASS. Setup +0.187 ns, hold +0.049 ns, drc, routing, LVS and antennas clean, and the kit's extra DRC rules leave no marker. The project's utilization (58.51%), electromigration (worst Metal1 at 31.4% of the bar), clock-width (0 misses) and supply-report checks pass on it.
-* The top is signed off on run 017's database (commit 9c42331): ``make signoff-lpm_top SIGNOFF_ARGS=--record`` gave SIGNOFF PASS, setup +0.109 ns, hold +0.081 ns, drc, LVS (the partition inside it too), routing, antennas and IR clean. Its first two ECO stages left a cell that repair could not judge on the fence table's clear net (-0.755 and -0.641 ns); the stage now leaves the two smallest buffers and the delay cells out of its repair. The project's clock-width, TopMetal2 spacing and tap checks pass on it.
-* A ``make signoff`` from a clean checkout has not yet run end to end. Run 017 ran it on the build cache: the partition's stages, its sign-off beside the top's flow and the top's flow to its views, then the top's ECO stage again after the fix above.
-* Flat timing, the cross-level clock skew check and the top's electromigration check and supply report have not yet run on run 017's final pair (run 014's pair failed 2 of 6 flat runs on the partition's own setup path, since closed).
-* The kit's extra DRC rules have not run on the top. On the partition they ran beside the top's detailed route, not alone on the machine.
+* The kit's extra DRC rules have not run at the top. They took 5 h 9 min and about 40 GB on run 013's top and must run alone on the machine (``make extra-drc-lpm_top``). On the partition they ran on run 017's GDS, whose geometry the release's repeats (only the records' dates differ), with no marker, but beside the top's detailed route rather than alone.
+* ``signoff run --release`` has not run at either level. The release verdicts are plain runs with an empty pending list.
+* The release run's clone had no locked limits beside its folder, so sign-off's lock check printed N/A there. ``signoff run --only lock`` on the same configuration in the working checkout passed at both levels, and CI runs it on every landing.
 
 Known weaknesses
 ----------------
@@ -23,7 +26,7 @@ Known weaknesses
 * The bench and sign-off's simulations use the project's own SRAM model (tb/sram_model.sv), written from the kit's datasheet, in place of the kit's, so that a breach of the ``A_MEN`` rule around ``A_BIST_EN`` is counted in mutant runs. ``make check-sram-model`` compares it with the kit's FUNCTIONAL view on random legal traffic at all three sizes (no difference). X handling and the kit's timed view were compared only by reading, and Icarus cannot compile the model, so the Icarus checks keep the kit's.
 * A lookup that reaches a partition while its banks are held for BIST decodes the stale read-data word, and a single error in that word would be scrubbed to the lookup's address once the hold ends. The top never sends such a lookup; the partition interface keeps lookups away from the rise of ``bist_en`` only. Found by reading the RTL, not simulated.
 * The top's supply taps of VSS lie on the ring's inner side, behind the VDD side on TopMetal2, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD, and the top's LEF blocks TopMetal2 over the whole outline.
-* The top's sign-off power counts a hardened partition's current only from the partition's own sign-off run (``power.macro_mw`` defaults to it). The top's run of run 014 had no such run beside it, so its power (41.84 mW) and IR drop (0.225%) leave out the four partitions (about 88 mW). ``make signoff`` runs the partition's sign-off first.
+* The top's sign-off power counts each hardened partition as the power of the partition's own sign-off run (22.06 mW, from the partition bench's peak window), not from the partition's activity in the top's workload. ``make signoff`` runs the partition's sign-off before the top's so that the figure is there.
 * The partition's TopMetal1 supply straps are judged for current density at neither level: the partition's own sign-off feeds its TopMetal1 pins as an ideal supply, and at the top they lie inside the partition's abstract, which the electromigration check leaves out. The supply report says so.
 * The ECO stage's repair_design counts antenna diodes as fanout (sign-off does not), and it picks the smallest buffer for a net whose wire it cannot see (EST-0027). At the top the two smallest buffers are now left out of that repair; the partition's ECO stage still allows them, and passed on run 017.
 * ``buffer_weak_drivers`` buffers a logic gate's net at global route when its output slew exceeds 0.7 ns on a path within 1.0 ns of failing. Both thresholds were set from run 016's worst paths and have not been varied.

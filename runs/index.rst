@@ -776,3 +776,123 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - 0 markers
      -  
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - clock tree
+     - +0.103
+     - 0.00
+     - +0.045
+     -  
+     -  
+     - 352,119
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - global route, after repair
+     - +0.237
+     - 0.00
+     - +0.147
+     - 0
+     -  
+     - 376,102
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - detailed route, 14 passes
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - ECO stage, routed wires extracted before repair
+     - -0.028
+     - -0.06
+     - -0.003
+     -  
+     -  
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - ECO stage, final database extracted
+     - +0.137
+     - 0.00
+     - +0.049
+     -  
+     - 0 markers
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +0.187
+     -  
+     - +0.049
+     -  
+     - drc, routing, LVS clean
+     - 376,546
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - clock tree
+     - -0.003
+     - -0.00
+     - +0.042
+     -  
+     -  
+     - 391,609
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - global route, after repair
+     - +0.321
+     - 0.00
+     - +0.057
+     - 0
+     -  
+     - 401,322
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - detailed route, 9 passes
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - ECO stage, routed wires extracted before repair
+     - +0.110
+     - 0.00
+     - +0.072
+     -  
+     -  
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - ECO stage, final database extracted
+     - +0.109
+     - 0.00
+     - +0.072
+     -  
+     - 0 markers
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +0.109
+     -  
+     - +0.081
+     -  
+     - drc, routing, LVS clean
+     - 402,078

@@ -88,3 +88,15 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 017-weak-drivers-and-clock-spacing,e1dbf09,lpm_top,signoff_fail_slack_electrical,-0.641,,0.072,,0,
 017-weak-drivers-and-clock-spacing,9c42331,lpm_top,eco_final_extracted_buffers_and_delay_cells_left_out,0.109,0.00,0.072,,0,
 017-weak-drivers-and-clock-spacing,9c42331,lpm_top,signoff_record_pass,0.109,,0.081,,0,402080
+018-release,755efb3,lpm_level,cts,0.103,0.00,0.045,,,352119
+018-release,755efb3,lpm_level,global_route_repaired,0.237,0.00,0.147,0,,376102
+018-release,755efb3,lpm_level,detailed_route_14_passes,,,,,0,
+018-release,755efb3,lpm_level,eco_routed_extracted,-0.028,-0.06,-0.003,,,
+018-release,755efb3,lpm_level,eco_final_extracted,0.137,0.00,0.049,,0,
+018-release,755efb3,lpm_level,signoff_pass,0.187,,0.049,,0,376546
+018-release,755efb3,lpm_top,cts,-0.003,-0.00,0.042,,,391609
+018-release,755efb3,lpm_top,global_route_repaired,0.321,0.00,0.057,0,,401322
+018-release,755efb3,lpm_top,detailed_route_9_passes,,,,,0,
+018-release,755efb3,lpm_top,eco_routed_extracted,0.110,0.00,0.072,,,
+018-release,755efb3,lpm_top,eco_final_extracted,0.109,0.00,0.072,,0,
+018-release,755efb3,lpm_top,signoff_pass,0.109,,0.081,,0,402078

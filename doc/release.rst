@@ -1,0 +1,110 @@
+Sancerre-LPM release 1.0
+========================
+
+Release 1.0 is commit 755efb3 on main. Its ``make signoff``, run from a clean clone of that commit into an empty build folder (run 018), gave the figures below and in the README. The run used 8 threads for the flow and 6 for the partition's sign-off, which ran beside the top's flow, and took 4 h 38 min of wall time on the 15-core machine with nothing else running. runs/018-release.rst is its record, and runs/018-stage-times.csv its stage times.
+
+Sign-off verdicts
+-----------------
+
+``signoff run`` (signoff 1.6d) on each level's final database, as ``make signoff`` calls it: the plain run with the pending list, which is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup WNS
+     - hold WNS
+     - checks
+     - wall time
+   * - ``lpm_level``
+     - SIGNOFF PASS
+     - +0.187 ns
+     - +0.049 ns
+     - 29 passed
+     - 10 min 43 s
+   * - ``lpm_top``
+     - SIGNOFF PASS
+     - +0.109 ns
+     - +0.081 ns
+     - 30 passed
+     - 20 min 38 s
+
+The verdict lines and every check's notes are in runs/018-lpm_level-signoff.txt and runs/018-lpm_top-signoff.txt. The top was signed off on the partition's routed views, and its drc and LVS take the partition's GDS inside it as a black box that passed in the partition's own run of the same GDS. Sign-off's drc ran the kit's main rules; its extra rules are left out at both levels, as the command's release bar leaves them out of a design of over 10,000 cells (below). Sign-off's record check held each run's figures to runs/signoff.csv within 2%.
+
+The project's own checks
+------------------------
+
+Each ran in the same ``make signoff`` on the same build; the results are the checks' own summary lines. Sign-off's mutants check passed at both levels: partition 28 of 30 mutants killed (19 of 20 in control logic), top 30 of 30 (19 of 20); the survivors are argued equivalent, not proved, in "Sancerre-LPM status", Mutants argued equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - counter saturation (``make check-counters``)
+     - the register file's bench passes, and its wrapping copy fails as it must
+   * - SRAM model against the kit's models (``make check-sram-model``)
+     - sram model: tb/sram_model.sv matches the kit's models, all 3 planted copies fail, seed 1, 16 s: PASS
+   * - four-state reset, RTL (``make check-reset-rtl``)
+     - reset x lpm_level RTL: 9 control outputs, 576 samples, 0 outputs unknown (0 samples), 0 s: PASS; reset x lpm_top RTL: 7 control outputs, 384 samples, 0 outputs unknown (0 samples), 1 s: PASS
+   * - scan shift, final netlists (``make check-scan-<level>``)
+     - scan shift lpm_level: 8 chains, lengths 441 to 441, 3528 of 3528 flops on chains, 0 lockup latches, 601 shift cycles, 1280 bits compared, 0 chains differing, 16 s: PASS; scan shift lpm_top: 9 chains, lengths 95 to 2131, 17135 of 17135 flops on chains, 32 lockup latches, 2291 shift cycles, 3484 bits compared, 0 chains differing, 244 s: PASS
+   * - four-state reset, final netlists (``make check-reset-<level>``)
+     - reset x lpm_level final.v: 9 control outputs, 576 samples, 0 outputs unknown (0 samples), 6 s: PASS; reset x lpm_top final.v: 7 control outputs, 384 samples, 0 outputs unknown (0 samples), 23 s: PASS
+   * - BIST on all 18 macros, the top's and the four partitions' final netlists (``make check-bist-netlist``)
+     - bist netlist final.v: 3 of 3 cases pass, zero delay, 940 s: PASS; all 18 fail bits clear, an injected stuck bit sets its macro's bit alone, ``BIST_INVERT`` sets all 18
+   * - flat timing, 3 modes at 2 corners (``make check-flat-timing``)
+     - 6 of 6 pass: setup WNS +0.109 ns (func and bist, slow), hold WNS +0.049 ns (func and shift, fast)
+   * - cross-level clock arrival (``make check-clock-skew``)
+     - PASS clock skew slow: insertion 1.485 to 3.191 ns, skew 1.706 ns, worst partition offset +0.173 ns (limit 0.300); PASS clock skew fast: insertion 0.584 to 1.302 ns, skew 0.719 ns, worst partition offset +0.108 ns (limit 0.300)
+   * - partition utilization (``make check-util-lpm_level``)
+     - PASS utilization lpm_level: 58.51% (16716 cells, 376546 um2, over 643558 um2 of core less 4 macros), at least 56.0%
+   * - supply electromigration (``make check-em-<level>``)
+     - partition: PASS em: 204384 segments and vias at 1.25 x peak, worst Metal1 at 31.4% of 60% of the LEF limit; top: PASS em: 341781 segments and vias at 1.25 x peak, worst Metal1 at 30.5% of 60% of the LEF limit
+   * - clock trunk width and spacing (``make check-clock-width-<level>``)
+     - PASS clock width lpm_level: 536 trunk nets (3 without a load), 7201 trunk wires, 1910 pin stubs, 708 leaf nets, closest neighbour 0.420 um, 0 misses; PASS clock width lpm_top: 142 trunk nets (0 without a load), 2162 trunk wires, 704 pin stubs, 394 leaf nets, closest neighbour 0.420 um, 0 misses
+   * - TopMetal2 spacing (``make check-tm2-spacing``)
+     - PASS tm2 spacing: 180 TopMetal2 polygons, 0 pieces wider than 5 um, 0 runs over 50 um closer than 5 um
+   * - supply taps (``make check-taps``)
+     - PASS taps lpm_top: 20 supply pins, 0 misses
+   * - corner capacitance units (``make check-spef-units``)
+     - PASS the flow's corner capacitance units match sign-off's in 2 runs
+   * - supply reports (``make power-report``)
+     - both pass; runs/018-power-lpm_level.rst and runs/018-power-lpm_top.rst
+
+Pending list
+------------
+
+signoff/pending is empty: no sign-off item and no own check fails.
+
+Not run
+-------
+
+* The kit's extra DRC rules at the top (``make extra-drc-lpm_top``). On run 013's top they took 5 h 9 min and about 40 GB, so they must run alone on the machine, and they have not yet run on this release. On the partition they ran on run 017's final GDS, with 862 rules and no marker (runs/017-lpm_level-extra-drc.txt), while the top's detailed route shared the machine. The release's partition GDS has the same records as run 017's apart from the date fields of its library and structure records, and its final DEF and netlist are byte-identical, so that result stands for its geometry; the rules were not run on the release's file itself.
+* ``signoff run --release``. The verdicts above are plain runs. The configurations list no extra bench and no fault, and the pending list is empty, which is what the release bars add for a block; the release runs themselves were not made.
+* The kit's density rules (``decks.density``): the block's GDS carries filler cells and no metal fill, which is left to chip integration.
+* The BIST and scan netlist simulations run with zero delay; static timing covers the timing.
+* Sign-off's lock check printed N/A in the release run, since the clone's folder had no locked limits beside it. ``signoff run --only lock`` on the same configuration files in the working checkout passed at both levels, and CI runs the lock check on every landing.
+
+Known weaknesses
+----------------
+
+These are the known weaknesses as "Sancerre-LPM status" lists them at the release.
+
+* The bench and sign-off's simulations use the project's own SRAM model (tb/sram_model.sv), written from the kit's datasheet, in place of the kit's, so that a breach of the ``A_MEN`` rule around ``A_BIST_EN`` is counted in mutant runs. ``make check-sram-model`` compares it with the kit's FUNCTIONAL view on random legal traffic at all three sizes (no difference). X handling and the kit's timed view were compared only by reading, and Icarus cannot compile the model, so the Icarus checks keep the kit's.
+* A lookup that reaches a partition while its banks are held for BIST decodes the stale read-data word, and a single error in that word would be scrubbed to the lookup's address once the hold ends. The top never sends such a lookup; the partition interface keeps lookups away from the rise of ``bist_en`` only. Found by reading the RTL, not simulated.
+* The top's supply taps of VSS lie on the ring's inner side, behind the VDD side on TopMetal2, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD, and the top's LEF blocks TopMetal2 over the whole outline.
+* The top's sign-off power counts each hardened partition as the power of the partition's own sign-off run (22.06 mW, from the partition bench's peak window), not from the partition's activity in the top's workload. ``make signoff`` runs the partition's sign-off before the top's so that the figure is there.
+* The partition's TopMetal1 supply straps are judged for current density at neither level: the partition's own sign-off feeds its TopMetal1 pins as an ideal supply, and at the top they lie inside the partition's abstract, which the electromigration check leaves out. The supply report says so.
+* The ECO stage's repair_design counts antenna diodes as fanout (sign-off does not), and it picks the smallest buffer for a net whose wire it cannot see (EST-0027). At the top the two smallest buffers are now left out of that repair; the partition's ECO stage still allows them, and passed on run 017.
+* ``buffer_weak_drivers`` buffers a logic gate's net at global route when its output slew exceeds 0.7 ns on a path within 1.0 ns of failing. Both thresholds were set from run 016's worst paths and have not been varied.
+* The window's 32 gated entry clocks have their gates and root buffers beside the core clock's root, and their trunks crowd that corner of the band. The ECO stage's clock-spacing rounds cleared every miss there in run 017, and trial runs on run 016's partition left 19 to 27; the gates are not spread.
+* The flow's Metal5 capacitance fit (0.181 fF/um) is 27% under the extraction on long runs beside the read buses (runs/015). Repair at global route therefore leaves weak drivers on such nets, which the ECO stage then repairs.
+* Any detailed route on a routed database makes the router check the whole design again, and this OpenROAD reads routed clock-rule wires at default width. The ECO stage holds those nets as special wiring while it routes; only sign-off's routing, parasitics and LVS checks show that they came back whole.
+* The top's global routing needed extra iterations in every pass. Run 015's trials detoured one host input through the west margin, which run 016's matched link pins removed.
+* The top's tree clocks the SRAMs about 1.3 ns before the top's registers, which favours the read path and costs the address and write path.
+* The electromigration check reads the LEF's via limits per cut, as the sign-off command does, and matches a via resistor to the via within 2 um of the rectangle between its two nodes.
+* The flow's corner capacitance units (1.12 slow, 0.88 fast) are a table in the flow. The flow compares them with sign-off's corner SPEFs where a sign-off run has left them, and ``make check-spef-units`` does the same after every sign-off, so a change on either side fails.
+* The TopMetal2 spacing check passes because no TopMetal2 shape of the top is wider than 5 um: the rule it checks does not yet apply to the present grid.
+* The counter saturation bench (tb/lpm_regs_tb.sh) tests the register file alone, since sign-off's bench may not force inside the design; sign-off's coverage therefore still misses the saturation branch.
