@@ -32,6 +32,8 @@ Sign-off verdicts
 
 The verdict lines and every check's notes are in runs/018-lpm_level-signoff.txt and runs/018-lpm_top-signoff.txt. The top was signed off on the partition's routed views, and its drc and LVS take the partition's GDS inside it as a black box that passed in the partition's own run of the same GDS. Sign-off's drc ran the kit's main rules; its extra rules are left out at both levels, as the command's release bar leaves them out of a design of over 10,000 cells (below). Sign-off's record check held each run's figures to runs/signoff.csv within 2%.
 
+After the ``make signoff`` run, ``make signoff-<level> SIGNOFF_ARGS=--release`` ran ``signoff run --release`` on the same build, the partition first: SIGNOFF PASS at both levels with the release bars (nothing open), the same setup and hold slack, 29 and 30 checks passed, in 10 min 41 s and 22 min 4 s (runs/018-lpm_level-signoff-release.txt, runs/018-lpm_top-signoff-release.txt).
+
 The project's own checks
 ------------------------
 
@@ -82,7 +84,6 @@ Not run
 -------
 
 * The kit's extra DRC rules at the top (``make extra-drc-lpm_top``). On run 013's top they took 5 h 9 min and about 40 GB, so they must run alone on the machine, and they have not yet run on this release. On the partition they ran on run 017's final GDS, with 862 rules and no marker (runs/017-lpm_level-extra-drc.txt), while the top's detailed route shared the machine. The release's partition GDS has the same records as run 017's apart from the date fields of its library and structure records, and its final DEF and netlist are byte-identical, so that result stands for its geometry; the rules were not run on the release's file itself.
-* ``signoff run --release``. The verdicts above are plain runs. The configurations list no extra bench and no fault, and the pending list is empty, which is what the release bars add for a block; the release runs themselves were not made.
 * The kit's density rules (``decks.density``): the block's GDS carries filler cells and no metal fill, which is left to chip integration.
 * The BIST and scan netlist simulations run with zero delay; static timing covers the timing.
 * Sign-off's lock check printed N/A in the release run, since the clone's folder had no locked limits beside it. ``signoff run --only lock`` on the same configuration files in the working checkout passed at both levels, and CI runs the lock check on every landing.

@@ -11,13 +11,12 @@ RTL freeze was declared at 95568d1, after both levels had been taken through GDS
 Release 1.0
 -----------
 
-Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it into an empty build folder (run 018, 4 h 38 min at 8 threads, alone on the machine) gave SIGNOFF PASS at ``lpm_level`` (setup +0.187 ns, hold +0.049 ns) and at ``lpm_top`` (setup +0.109 ns, hold +0.081 ns), and every one of the project's own simulation and physical checks passed on the same build. signoff/pending is empty. "Sancerre-LPM release 1.0" gives the verdicts, the own checks and what was not run.
+Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it into an empty build folder (run 018, 4 h 38 min at 8 threads, alone on the machine) gave SIGNOFF PASS at ``lpm_level`` (setup +0.187 ns, hold +0.049 ns) and at ``lpm_top`` (setup +0.109 ns, hold +0.081 ns), and every one of the project's own simulation and physical checks passed on the same build. ``signoff run --release`` on the same build then passed at both levels too. signoff/pending is empty. "Sancerre-LPM release 1.0" gives the verdicts, the own checks and what was not run.
 
 Open
 ----
 
 * The kit's extra DRC rules have not run at the top. They took 5 h 9 min and about 40 GB on run 013's top and must run alone on the machine (``make extra-drc-lpm_top``). On the partition they ran on run 017's GDS, whose geometry the release's repeats (only the records' dates differ), with no marker, but beside the top's detailed route rather than alone.
-* ``signoff run --release`` has not run at either level. The release verdicts are plain runs with an empty pending list.
 * The release run's clone had no locked limits beside its folder, so sign-off's lock check printed N/A there. ``signoff run --only lock`` on the same configuration in the working checkout passed at both levels, and CI runs it on every landing.
 
 Known weaknesses

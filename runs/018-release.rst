@@ -163,4 +163,9 @@ The picture shows the band of the top's final database, its standard cells betwe
 Not run
 -------
 
-The kit's extra DRC rules at the top, and ``signoff run --release`` at either level ("Sancerre-LPM release 1.0", Not run).
+The kit's extra DRC rules at the top ("Sancerre-LPM release 1.0", Not run).
+
+Release bars
+------------
+
+After ``make signoff``, ``make signoff-lpm_level SIGNOFF_ARGS=--release`` and then ``make signoff-lpm_top SIGNOFF_ARGS=--release`` ran on the same build (nothing was rebuilt): SIGNOFF PASS at both levels, setup +0.187 and +0.109 ns, hold +0.049 and +0.081 ns, in 10 min 41 s and 22 min 4 s. The output is in runs/018-lpm_level-signoff-release.txt and runs/018-lpm_top-signoff-release.txt. The drc of both notes that the kit's extra rules were not run, as a release of over 10,000 cells.

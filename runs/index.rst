@@ -896,3 +896,23 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - drc, routing, LVS clean
      - 402,078
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - signoff run --release on the same build: SIGNOFF PASS
+     - +0.187
+     -  
+     - +0.049
+     -  
+     - drc, routing, LVS clean
+     - 376,546
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - signoff run --release on the same build: SIGNOFF PASS
+     - +0.109
+     -  
+     - +0.081
+     -  
+     - drc, routing, LVS clean
+     - 402,078

@@ -4,7 +4,7 @@ Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router,
 
 ![lpm_top, the band's cells on the release run's final database](runs/lpm_top-run018-band.png)
 
-**Release 1.0 is commit 755efb3.** One `make signoff` from a clean checkout of it (run 018, 8 threads, 4 h 38 min) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner; every one of the project's own checks passed on the same build. signoff/pending is empty. "Sancerre-LPM release 1.0" (doc/) gives the verdicts, the own checks, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
+**Release 1.0 is commit 755efb3.** One `make signoff` from a clean checkout of it (run 018, 8 threads, 4 h 38 min) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner, and again with `--release` on the same build; every one of the project's own checks passed on the same build. signoff/pending is empty. "Sancerre-LPM release 1.0" (doc/) gives the verdicts, the own checks, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
 
 ## Targets
 
@@ -35,7 +35,7 @@ Each measured figure names the run and the commit that made it. Run 018 is relea
 
 Closed: the specification, the interface manual, the design review table, the integration notes, the protocol models, the RTL of both levels (frozen at 95568d1, with one later change and its reason in "Sancerre-LPM status"), both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, and sign-off of both levels from one clean `make signoff`.
 
-Open: the kit's extra DRC rules at the top, which take about 5 hours and 40 GB and must run alone on the machine; `signoff run --release` on both levels (the release verdicts above are plain runs with an empty pending list). "Sancerre-LPM status" gives the known weaknesses.
+Open: the kit's extra DRC rules at the top, which take about 5 hours and 40 GB and must run alone on the machine. "Sancerre-LPM status" gives the known weaknesses.
 
 ## Tools
 
@@ -79,3 +79,5 @@ runs/index.rst lists every run with its stage in words, runs/runs.csv holds one 
 | 018-release | 755efb3 | lpm_top | detailed route, 9 passes |  |  | 0 markers |  |
 | 018-release | 755efb3 | lpm_top | ECO stage, final database extracted | +0.109 | +0.072 | 0 markers |  |
 | 018-release | 755efb3 | lpm_top | make signoff from a clean checkout: SIGNOFF PASS | +0.109 | +0.081 | drc, routing, LVS clean | 402,078 |
+| 018-release | 755efb3 | lpm_level | signoff run --release on the same build: SIGNOFF PASS | +0.187 | +0.049 | drc, routing, LVS clean | 376,546 |
+| 018-release | 755efb3 | lpm_top | signoff run --release on the same build: SIGNOFF PASS | +0.109 | +0.081 | drc, routing, LVS clean | 402,078 |
