@@ -484,3 +484,142 @@ proc eco_clock_spacing {drc_out fill_cells {window_um 2.0} {end_iter 13}} {
   puts "clock spacing: [llength $trunks] clock nets routed again, [llength $misses] misses and $markers markers left"
   return [llength $misses]
 }
+
+# Metal inside each macro on its input pins, as a ratio to the pin's gate area, by master/pin,
+# from the macros' LEF (every ANTENNAPARTIALMETALAREA of the pin over its ANTENNAGATEAREA)
+proc macro_partial_ratios {lef_paths} {
+  set ratios [dict create]
+  foreach path $lef_paths {
+    set master ""
+    set pin ""
+    foreach line [split [read_file $path] "\n"] {
+      regexp {^\s*MACRO (\S+)} $line -> master
+      if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+        set metal 0.0
+        set gate 0.0
+      }
+      if {$pin eq ""} {
+        continue
+      }
+      if {[regexp {^\s*ANTENNAPARTIALMETALAREA (\S+)} $line -> area]} {
+        set metal [expr {$metal + $area}]
+      }
+      if {$gate == 0.0 && [regexp {^\s*ANTENNAGATEAREA (\S+)} $line -> area]} {
+        set gate $area
+      }
+      if {[string trim $line] eq "END $pin"} {
+        if {$metal > 0.0 && $gate > 0.0} {
+          dict set ratios $master/$pin [expr {$metal / $gate}]
+        }
+        set pin ""
+      }
+    }
+  }
+  if {![dict size $ratios]} {
+    error "no partial metal areas read from $lef_paths"
+  }
+  return $ratios
+}
+
+# check_antennas' worst cumulative ratio of each gate pin on a metal layer that no diode
+# protects (where the report requires the plain limit), as inst/pin -> ratio, from its verbose
+# report
+proc unprotected_ratios {report limit} {
+  check_antennas -verbose -report_file $report
+  set ratios [dict create]
+  set pins 0
+  set layer ""
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      incr pins
+    }
+    regexp {^\s*Layer:\s+(\S+)} $line -> layer
+    regexp {^\s*Cumulative area ratio:\s+(\S+)} $line -> cumulative
+    if {![regexp {^\s*Required ratio:\s+(\S+) \(Cumulative area\)} $line -> required]} {
+      continue
+    }
+    if {[string match *Metal* $layer] && $required > 0 && $required <= $limit} {
+      if {![dict exists $ratios $pin] || [dict get $ratios $pin] < $cumulative} {
+        dict set ratios $pin $cumulative
+      }
+    }
+  }
+  close $stream
+  if {!$pins} {
+    error "$report lists no pin"
+  }
+  return $ratios
+}
+
+# The kit's antenna deck counts metal that check_antennas does not: a macro's own wire behind its
+# pins, which the macro's LEF gives as a partial area, and it read about 1 point higher on the
+# nets of standard cells. On run 018's GDS a strict copy of the deck marked five SRAM inputs at up
+# to 241.5 that check_antennas read at 173 to 190, and two gates at 200.3 and 200.5 (199.6 and
+# 199.8). So every gate pin whose unprotected cumulative ratio, with a macro pin's own metal
+# added, comes within margin_percent of the limit gets a diode beside it, and its net is routed
+# again. A macro's diode stands one row outside its keep-out beside the pin.
+proc antenna_margin_diodes {report lef_paths limit margin_percent fill_cells drc_out {end_iter 13}} {
+  global keepout_y row_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set partial [macro_partial_ratios $lef_paths]
+  set threshold [expr {$limit * (1.0 - $margin_percent / 100.0)}]
+
+  set targets {}
+  dict for {pin ratio} [unprotected_ratios $report $limit] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna report names an unknown instance in $pin"
+    }
+    set master [[$inst getMaster] getName]
+    set pin_name [string range $pin [expr {$slash + 1}] end]
+    if {[dict exists $partial $master/$pin_name]} {
+      set ratio [expr {$ratio + [dict get $partial $master/$pin_name]}]
+    }
+    if {$ratio >= $threshold} {
+      lappend targets [$inst findITerm $pin_name] $ratio
+    }
+  }
+  puts "antenna margin: [expr {[llength $targets] / 2}] gate pins at or over $threshold"
+  if {![llength $targets]} {
+    return {}
+  }
+
+  global_route -start_incremental
+  remove_fillers
+  set snapshot [placement_snapshot]
+  set nets {}
+  set count 0
+  foreach {iterm ratio} $targets {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] ok x y
+      set box [$inst getBBox]
+      set step [expr {round(($keepout_y + $row_height) * $dbu)}]
+      if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+        set y [expr {[$box yMin] - $step - [$diode getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $step}]
+      }
+    } else {
+      lassign [$inst getLocation] x y
+    }
+    set new [odb::dbInst_create $block $diode antenna_margin_[incr count]]
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+    [$new findITerm A] connect [$iterm getNet]
+    lappend nets [$iterm getNet]
+    puts [format "antenna margin: %s/%s at %.1f" [$inst getName] [[$iterm getMTerm] getName] $ratio]
+  }
+  legalize_changed $snapshot
+  filler_placement $fill_cells
+  global_connect
+  set nets [lsort -unique $nets]
+  destroy_wires $nets
+  global_route -end_incremental -allow_congestion
+  eco_detailed_route $drc_out $end_iter
+  return $nets
+}
