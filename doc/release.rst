@@ -75,15 +75,33 @@ Each ran in the same ``make signoff`` on the same build; the results are the che
    * - supply reports (``make power-report``)
      - both pass; runs/018-power-lpm_level.rst and runs/018-power-lpm_top.rst
 
+The kit's extra DRC rules and antenna deck
+------------------------------------------
+
+After the release run, the kit's extra DRC rules and its antenna deck ran on the release GDS in the same clone (runs/018-extra-drc-and-antennas.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - the kit's extra DRC rules (``make extra-drc-<level>``), each level alone on the machine
+     - 862 rules and 0 markers at both levels, 46 min 23 s at the top and 24 min 38 s at the partition (runs/018-lpm_top-extra-drc.txt, runs/018-lpm_level-extra-drc.txt)
+   * - the kit's antenna deck in a strict copy (``make antenna-strict-<level>``)
+     - not met: 8 nets over the Ant.b ratio of 200, six in the partition (200.5 to 241.5) and two at the top (200.3 and 253.3); 92 marked gates at the top with the partition inside, 72 in the partition alone (runs/018-lpm_top-antenna-strict.txt, runs/018-lpm_level-antenna-strict.txt)
+   * - the kit's antenna deck as installed, on the top's GDS
+     - 0 markers in 31 rules (by hand, 24 min)
+
+Sign-off's antenna check (check_antennas) passes every one of the eight nets. On five SRAM inputs it leaves out the macro's own metal, which the SRAM's LEF gives as a partial area on Metal2, and one net at the top lost its partition-input diode to a buffer of the ECO stage. The other two read 199.6 and 199.8 in check_antennas. The strict copy is not part of sign-off and was not in the release's bars, but a ratio over the kit's limit is a weakness of release 1.0 all the same (Known weaknesses).
+
 Pending list
 ------------
 
-signoff/pending is empty: no sign-off item and no own check fails.
+signoff/pending was empty at release 1.0: no sign-off item and no own check failed. The strict antenna deck, which was not among the release's checks, has a row in main's list since.
 
 Not run
 -------
 
-* The kit's extra DRC rules at the top (``make extra-drc-lpm_top``). On run 013's top they took 5 h 9 min and about 40 GB, so they must run alone on the machine, and they have not yet run on this release. On the partition they ran on run 017's final GDS, with 862 rules and no marker (runs/017-lpm_level-extra-drc.txt), while the top's detailed route shared the machine. The release's partition GDS has the same records as run 017's apart from the date fields of its library and structure records, and its final DEF and netlist are byte-identical, so that result stands for its geometry; the rules were not run on the release's file itself.
 * The kit's density rules (``decks.density``): the block's GDS carries filler cells and no metal fill, which is left to chip integration.
 * The BIST and scan netlist simulations run with zero delay; static timing covers the timing.
 * Sign-off's lock check printed N/A in the release run, since the clone's folder had no locked limits beside it. ``signoff run --only lock`` on the same configuration files in the working checkout passed at both levels, and CI runs the lock check on every landing.
@@ -91,8 +109,9 @@ Not run
 Known weaknesses
 ----------------
 
-These are the known weaknesses as "Sancerre-LPM status" lists them at the release.
+These are the known weaknesses as "Sancerre-LPM status" lists them. The first was found on the release GDS after the release run.
 
+* Eight nets break the kit's cumulative antenna ratio of 200 in the strict reading of its deck (above): SRAM inputs of the partition's banks 0 and 2 at up to 241.5, the top's repair buffer ``load_slew13769`` at 253.3, and two nets at 200.3 and 200.5. This was found after the release run, on its GDS. A trial with twelve diodes cleared them on copies of the databases. The fix is not in release 1.0. Main's ECO stages now carry it, not yet through a ``make signoff`` ("Sancerre-LPM status", Open).
 * The bench and sign-off's simulations use the project's own SRAM model (tb/sram_model.sv), written from the kit's datasheet, in place of the kit's, so that a breach of the ``A_MEN`` rule around ``A_BIST_EN`` is counted in mutant runs. ``make check-sram-model`` compares it with the kit's FUNCTIONAL view on random legal traffic at all three sizes (no difference). X handling and the kit's timed view were compared only by reading, and Icarus cannot compile the model, so the Icarus checks keep the kit's.
 * A lookup that reaches a partition while its banks are held for BIST decodes the stale read-data word, and a single error in that word would be scrubbed to the lookup's address once the hold ends. The top never sends such a lookup; the partition interface keeps lookups away from the rise of ``bist_en`` only. Found by reading the RTL, not simulated.
 * The top's supply taps of VSS lie on the ring's inner side, behind the VDD side on TopMetal2, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD, and the top's LEF blocks TopMetal2 over the whole outline.

@@ -11,12 +11,18 @@ RTL freeze was declared at 95568d1, after both levels had been taken through GDS
 Release 1.0
 -----------
 
-Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it into an empty build folder (run 018, 4 h 38 min at 8 threads, alone on the machine) gave SIGNOFF PASS at ``lpm_level`` (setup +0.187 ns, hold +0.049 ns) and at ``lpm_top`` (setup +0.109 ns, hold +0.081 ns), and every one of the project's own simulation and physical checks passed on the same build. ``signoff run --release`` on the same build then passed at both levels too. signoff/pending is empty. "Sancerre-LPM release 1.0" gives the verdicts, the own checks and what was not run.
+Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it into an empty build folder (run 018, 4 h 38 min at 8 threads, alone on the machine) gave SIGNOFF PASS at ``lpm_level`` (setup +0.187 ns, hold +0.049 ns) and at ``lpm_top`` (setup +0.109 ns, hold +0.081 ns), and every one of the project's own simulation and physical checks passed on the same build. ``signoff run --release`` on the same build then passed at both levels too. signoff/pending was empty at the release, and now holds the row of the strict antenna deck (Open). "Sancerre-LPM release 1.0" gives the verdicts, the own checks and what was not run. The kit's extra DRC rules then ran on the release GDS at both levels, each alone on the machine, with 862 rules and no marker (runs/018-lpm_top-extra-drc.txt, runs/018-lpm_level-extra-drc.txt).
 
 Open
 ----
 
-* The kit's extra DRC rules have not run at the top. They took 5 h 9 min and about 40 GB on run 013's top and must run alone on the machine (``make extra-drc-lpm_top``). On the partition they ran on run 017's GDS, whose geometry the release's repeats (only the records' dates differ), with no marker, but beside the top's detailed route rather than alone.
+* Eight nets break the kit's antenna rule Ant.b (a cumulative metal-to-gate ratio of 200) in a strict copy of its antenna deck, run on the release GDS after the release run (``make antenna-strict-<level>``, runs/018-extra-drc-and-antennas.rst). Sign-off's check_antennas passes all eight.
+
+  * Five partition nets into the SRAMs' ``A_BIST_ADDR`` and ``A_DIN`` pins of banks 0 and 2, at 200.5 to 241.5. The SRAM's LEF gives the metal inside the macro as a partial area on Metal2, about 55 to 60 points of ratio, which check_antennas leaves out (it reads 173 to 190), and the nets run on Metal4 up the channel between the banks with the driver joined only on Metal5.
+  * The top's ``load_slew13769/A`` at 253.3 on Metal2. The top's ECO stage buffered the net of ``u_level2/scan_en`` and left the partition-input diode ``partition_diode_99`` alone on the new buffer's output, so the buffer's input sees the top's wire and the partition's wire inside the abstract without a diode. Four more partition diodes were left on nets without a partition pin the same way, with no marker.
+  * ``_00470_`` in the partition and ``net11653`` at the top, at 200.5 and 200.3 (check_antennas 199.8 and 199.6).
+
+  A trial put twelve sg13g2_antennanp diodes beside the marked loads on copies of the release databases and routed their nets again with the ECO stage's procedures. Router and check_antennas were clean, and the strict deck found no marker at either level. The ECO stages of both levels now repair this by rule (``antenna_margin_diodes`` in flow/eco_route.tcl, and the return of partition-input diodes in flow/lpm_top/eco.tcl), and ``make phys-checks`` runs the strict deck on the top's GDS and fails on any marker. Those lines ran on copies of the release's final databases (runs/018-extra-drc-and-antennas.rst, Repairs): 26 diodes at the partition and 10 at the top, five partition diodes back on their pins and one buffer removed, routed clean, and the strict deck found no marker at either level. The partition's flow report read setup +0.119 ns and hold +0.049 ns after them (release +0.137 and +0.049 ns); sign-off did not run on those copies. The changed stages have not yet run in a ``make signoff``, which reruns the top from scan insertion since the partition's Liberty views change.
 * The release run's clone had no locked limits beside its folder, so sign-off's lock check printed N/A there. ``signoff run --only lock`` on the same configuration in the working checkout passed at both levels, and CI runs it on every landing.
 
 Known weaknesses

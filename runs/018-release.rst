@@ -160,10 +160,10 @@ After the run, ``make handoff`` in the same clone collected both levels' views f
 
 The picture shows the band of the top's final database, its standard cells between the partitions.
 
-Not run
--------
+Extra DRC rules and antennas
+----------------------------
 
-The kit's extra DRC rules at the top ("Sancerre-LPM release 1.0", Not run).
+After the release bars, the kit's extra DRC rules ran on both levels' GDS, each alone on the machine, with 862 rules and no marker, and a strict copy of the kit's antenna deck marked eight nets over its ratio of 200. runs/018-extra-drc-and-antennas.rst is the record.
 
 Release bars
 ------------

@@ -916,3 +916,43 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - drc, routing, LVS clean
      - 402,078
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - the kit's extra DRC rules, alone on the machine
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - the kit's extra DRC rules, alone on the machine
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_top
+     - strict antenna deck, partition inside
+     -  
+     -  
+     -  
+     -  
+     - 92 markers (8 nets)
+     -  
+   * - 018-release
+     - 755efb3
+     - lpm_level
+     - strict antenna deck
+     -  
+     -  
+     -  
+     -  
+     - 72 markers (6 nets)
+     -  

@@ -102,3 +102,7 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 018-release,755efb3,lpm_top,signoff_pass,0.109,,0.081,,0,402078
 018-release,755efb3,lpm_level,signoff_release_pass,0.187,,0.049,,0,376546
 018-release,755efb3,lpm_top,signoff_release_pass,0.109,,0.081,,0,402078
+018-release,755efb3,lpm_top,extra_drc_rules,,,,,0,
+018-release,755efb3,lpm_level,extra_drc_rules,,,,,0,
+018-release,755efb3,lpm_top,antenna_strict_deck,,,,,92,
+018-release,755efb3,lpm_level,antenna_strict_deck,,,,,72,

@@ -4,7 +4,7 @@ Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router,
 
 ![lpm_top, the band's cells on the release run's final database](runs/lpm_top-run018-band.png)
 
-**Release 1.0 is commit 755efb3.** One `make signoff` from a clean checkout of it (run 018, 8 threads, 4 h 38 min) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner, and again with `--release` on the same build; every one of the project's own checks passed on the same build. signoff/pending is empty. "Sancerre-LPM release 1.0" (doc/) gives the verdicts, the own checks, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
+**Release 1.0 is commit 755efb3.** One `make signoff` from a clean checkout of it (run 018, 8 threads, 4 h 38 min) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner, and again with `--release` on the same build; every one of the project's own checks passed on the same build, and signoff/pending was empty. Since then signoff/pending holds one row, the strict antenna deck's eight nets (Open, below). "Sancerre-LPM release 1.0" (doc/) gives the verdicts, the own checks, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
 
 ## Targets
 
@@ -27,7 +27,7 @@ Each measured figure names the run and the commit that made it. Run 018 is relea
 | static IR drop | 0.6% partition, 1.0% top; the sum within 2% of 1.2 V at 1.25 times peak | partition VDD 0.064%, VSS 0.053%; top VDD 0.533%, VSS 0.499% with the partitions' power; the sum at 1.25 times peak 0.745% (VDD) and 0.691% (VSS) (runs/018-power-lpm_level.rst, runs/018-power-lpm_top.rst) | run 018, 755efb3 |
 | supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | worst Metal1 at 31.4% (partition) and 30.5% (top) of the bar (`check/em.py` on sign-off's current files) | run 018, 755efb3 |
 | clock trunks | twice minimum width and spacing | 0 misses at both levels, closest neighbour 0.420 um (`check/clock_width.tcl`) | run 018, 755efb3 |
-| DRC, LVS, antennas | clean | drc, routing, LVS and antennas clean at sign-off at both levels (the top with the partition's GDS inside). The kit's extra DRC rules: no marker on the partition (run 017, whose GDS has the release's geometry); not yet run at the top | run 018, 755efb3; run 017 |
+| DRC, LVS, antennas | clean | drc, routing, LVS and antennas clean at sign-off at both levels (the top with the partition's GDS inside). The kit's extra DRC rules (862): 0 markers at both levels, each run alone on the release GDS. Not met: a stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it, marks 8 nets over the ratio of 200 (partition 6, at 200.5 to 241.5; top 2, at 200.3 and 253.3) that sign-off's check_antennas passes (runs/018-extra-drc-and-antennas.rst) | run 018, 755efb3 |
 | BIST on all 18 macros in the final netlist | passes | the top's and the four partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`, 3 of 3 cases): all 18 fail bits clear, an injected stuck bit sets its macro's bit alone, `BIST_INVERT` sets all 18 | run 018, 755efb3 |
 | mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 killed (19 of 20 control); the survivors are argued equivalent in "Sancerre-LPM status", Mutants argued equivalent | run 018, 755efb3 |
 
@@ -35,7 +35,7 @@ Each measured figure names the run and the commit that made it. Run 018 is relea
 
 Closed: the specification, the interface manual, the design review table, the integration notes, the protocol models, the RTL of both levels (frozen at 95568d1, with one later change and its reason in "Sancerre-LPM status"), both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, and sign-off of both levels from one clean `make signoff`.
 
-Open: the kit's extra DRC rules at the top, which take about 5 hours and 40 GB and must run alone on the machine. "Sancerre-LPM status" gives the known weaknesses.
+Open: eight nets over the kit's antenna ratio in the strict reading of its deck, found on the release GDS after the release run. Five are SRAM inputs, whose metal inside the macro sign-off's check leaves out, one lost its diode to an ECO buffer, and two stand at the limit. Main's ECO stages now add diodes for them by rule, which cleared them on copies of the release databases, and `make phys-checks` runs the strict deck. No `make signoff` has yet run with these stages. "Sancerre-LPM status" gives these and the known weaknesses.
 
 ## Tools
 
@@ -59,8 +59,9 @@ The flow needs the installed tools and the IHP SG13G2 kit in `$PDK_ROOT`. Nothin
 | `make signoff` | every level to GDS and views, `signoff run` on each (the partition's beside the top's flow), then the project's own simulation and physical checks; every step runs, each verdict is printed, and the flow stages' and sign-off runs' wall times go to build/stage_times.csv |
 | `make handoff` | both levels' GDS, LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, with a manifest, into build/handoff ("Sancerre-LPM integration notes", Hand-off views) |
 | `make <stage>-<level>` | one stage and those before it: `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views` |
-| `make sim-checks`, `make phys-checks` | the project's own checks on the final build (scan shift, four-state reset, SRAM model, counters, BIST on the final netlists; flat timing, skew, utilization, electromigration, clock trunks, TopMetal2 spacing, taps, SPEF units, supply reports) |
+| `make sim-checks`, `make phys-checks` | the project's own checks on the final build (scan shift, four-state reset, SRAM model, counters, BIST on the final netlists; flat timing, skew, utilization, electromigration, clock trunks, TopMetal2 spacing, taps, SPEF units, supply reports, the strict antenna deck on the top's GDS) |
 | `make extra-drc-<level>` | the kit's extra DRC rules on a level's final GDS, into build/extra-drc |
+| `make antenna-strict-<level>` | the kit's antenna deck, in a copy that counts a diode only from the layer that joins it, on a level's final GDS; markers counted by rule, into build/extra-drc |
 | `make model` | both Murphi models, about seven minutes, outside CI |
 
 Build outputs go to build/, which is never committed. A stage runs again when the content of one of its inputs changes.
@@ -81,3 +82,5 @@ runs/index.rst lists every run with its stage in words, runs/runs.csv holds one 
 | 018-release | 755efb3 | lpm_top | make signoff from a clean checkout: SIGNOFF PASS | +0.109 | +0.081 | drc, routing, LVS clean | 402,078 |
 | 018-release | 755efb3 | lpm_level | signoff run --release on the same build: SIGNOFF PASS | +0.187 | +0.049 | drc, routing, LVS clean | 376,546 |
 | 018-release | 755efb3 | lpm_top | signoff run --release on the same build: SIGNOFF PASS | +0.109 | +0.081 | drc, routing, LVS clean | 402,078 |
+| 018-release | 755efb3 | both | the kit's extra DRC rules, each level alone |  |  | 0 markers |  |
+| 018-release | 755efb3 | lpm_top | strict antenna deck, partition inside |  |  | 92 marked gates on 8 nets |  |
