@@ -22,7 +22,7 @@ Open
   * The top's ``load_slew13769/A`` at 253.3 on Metal2. The top's ECO stage buffered the net of ``u_level2/scan_en`` and left the partition-input diode ``partition_diode_99`` alone on the new buffer's output, so the buffer's input sees the top's wire and the partition's wire inside the abstract without a diode. Four more partition diodes were left on nets without a partition pin the same way, with no marker.
   * ``_00470_`` in the partition and ``net11653`` at the top, at 200.5 and 200.3 (check_antennas 199.8 and 199.6).
 
-  A trial put twelve sg13g2_antennanp diodes beside the marked loads on copies of the release databases and routed their nets again with the ECO stage's procedures. Router and check_antennas were clean, and the strict deck found no marker at either level. The ECO stages of both levels now repair this by rule (``antenna_margin_diodes`` in flow/eco_route.tcl, and the return of partition-input diodes in flow/lpm_top/eco.tcl), and ``make phys-checks`` runs the strict deck on the top's GDS and fails on any marker. Those lines ran on copies of the release's final databases (runs/018-extra-drc-and-antennas.rst, Repairs): 26 diodes at the partition and 10 at the top, five partition diodes back on their pins and one buffer removed, routed clean, and the strict deck found no marker at either level. The partition's flow report read setup +0.119 ns and hold +0.049 ns after them (release +0.137 and +0.049 ns); sign-off did not run on those copies. The changed stages have not yet run in a ``make signoff``, which reruns the top from scan insertion since the partition's Liberty views change.
+  A trial put twelve sg13g2_antennanp diodes beside the marked loads on copies of the release databases and routed their nets again with the ECO stage's procedures. Router and check_antennas were clean, and the strict deck found no marker at either level. The ECO stages of both levels now repair this by rule (``antenna_margin_diodes`` in flow/eco_route.tcl, and the return of partition-input diodes in flow/lpm_top/eco.tcl), and ``make phys-checks`` runs the strict deck on the top's GDS and fails on any marker. Those lines ran on copies of the release's final databases (runs/018-extra-drc-and-antennas.rst, Repairs): 26 diodes at the partition and 10 at the top, five partition diodes back on their pins and one buffer removed, routed clean, and the strict deck found no marker at either level. The partition's flow report read setup +0.119 ns and hold +0.049 ns after them (release +0.137 and +0.049 ns); sign-off did not run on those copies. In run 019, a ``make signoff`` at 4ada94b on a copy of the release build (runs/019-antenna-eco.rst), the partition's new ECO stage placed 26 diodes and its sign-off passed (setup +0.170 ns, hold +0.049 ns, 29 passed); the strict antenna deck found no marker on its GDS. The top reruns from scan insertion, since the partition's Liberty views change, and its run had not finished when this was written, so the top's sign-off, the project's checks and the strict deck on the top's GDS are still to come, and a release needs a ``make signoff`` from a clean checkout.
 * The release run's clone had no locked limits beside its folder, so sign-off's lock check printed N/A there. ``signoff run --only lock`` on the same configuration in the working checkout passed at both levels, and CI runs it on every landing.
 
 Known weaknesses

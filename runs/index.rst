@@ -956,3 +956,33 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - 72 markers (6 nets)
      -  
+   * - 019-antenna-eco
+     - 4ada94b
+     - lpm_level
+     - ECO stage with antenna margin, final database extracted
+     - +0.121
+     - 0.00
+     - +0.049
+     -  
+     - 0 markers
+     -  
+   * - 019-antenna-eco
+     - 4ada94b
+     - lpm_level
+     - make signoff on a copy of run 018's build: SIGNOFF PASS
+     - +0.170
+     -  
+     - +0.049
+     -  
+     - drc, routing, LVS clean
+     - 376,688
+   * - 019-antenna-eco
+     - 4ada94b
+     - lpm_level
+     - strict antenna deck
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  

@@ -106,3 +106,6 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 018-release,755efb3,lpm_level,extra_drc_rules,,,,,0,
 018-release,755efb3,lpm_top,antenna_strict_deck,,,,,92,
 018-release,755efb3,lpm_level,antenna_strict_deck,,,,,72,
+019-antenna-eco,4ada94b,lpm_level,eco_final_extracted,0.121,0.00,0.049,,0,
+019-antenna-eco,4ada94b,lpm_level,signoff_pass,0.170,,0.049,,0,376688
+019-antenna-eco,4ada94b,lpm_level,antenna_strict_deck,,,,,0,

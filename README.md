@@ -35,7 +35,7 @@ Each measured figure names the run and the commit that made it. Run 018 is relea
 
 Closed: the specification, the interface manual, the design review table, the integration notes, the protocol models, the RTL of both levels (frozen at 95568d1, with one later change and its reason in "Sancerre-LPM status"), both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, and sign-off of both levels from one clean `make signoff`.
 
-Open: eight nets over the kit's antenna ratio in the strict reading of its deck, found on the release GDS after the release run. Five are SRAM inputs, whose metal inside the macro sign-off's check leaves out, one lost its diode to an ECO buffer, and two stand at the limit. Main's ECO stages now add diodes for them by rule, which cleared them on copies of the release databases, and `make phys-checks` runs the strict deck. No `make signoff` has yet run with these stages. "Sancerre-LPM status" gives these and the known weaknesses.
+Open: eight nets over the kit's antenna ratio in the strict reading of its deck, found on the release GDS after the release run. Five are SRAM inputs, whose metal inside the macro sign-off's check leaves out, one lost its diode to an ECO buffer, and two stand at the limit. Main's ECO stages now add diodes for them by rule, which cleared them on copies of the release databases, and `make phys-checks` runs the strict deck. With these stages the partition passed sign-off again (run 019, setup +0.170 ns, hold +0.049 ns); the top has not yet been through them. "Sancerre-LPM status" gives these and the known weaknesses.
 
 ## Tools
 
@@ -68,7 +68,7 @@ Build outputs go to build/, which is never committed. A stage runs again when th
 
 ## Runs
 
-runs/index.rst lists every run with its stage in words, runs/runs.csv holds one row per stage reached, and runs/NNN-*.rst records each run that decided something. Release 1.0's run:
+runs/index.rst lists every run with its stage in words, runs/runs.csv holds one row per stage reached, and runs/NNN-*.rst records each run that decided something. Release 1.0's run, and the partition of run 019 (runs/019-antenna-eco.rst), whose ECO stage carries the antenna margin:
 
 | run | commit | level | stage | WNS (ns) | hold WNS (ns) | markers | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -84,3 +84,4 @@ runs/index.rst lists every run with its stage in words, runs/runs.csv holds one 
 | 018-release | 755efb3 | lpm_top | signoff run --release on the same build: SIGNOFF PASS | +0.109 | +0.081 | drc, routing, LVS clean | 402,078 |
 | 018-release | 755efb3 | both | the kit's extra DRC rules, each level alone |  |  | 0 markers |  |
 | 018-release | 755efb3 | lpm_top | strict antenna deck, partition inside |  |  | 92 marked gates on 8 nets |  |
+| 019-antenna-eco | 4ada94b | lpm_level | make signoff on a copy of run 018's build, ECO stage with antenna margin: SIGNOFF PASS | +0.170 | +0.049 | drc, routing, LVS clean | 376,688 |
