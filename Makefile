@@ -33,6 +33,11 @@ define openroad_stage
 	echo "$(1),$(2),$$(date -u +%FT%TZ),$$(( $$(date +%s) - start )),$(THREADS)" >> build/stage_times.csv
 endef
 
+# wall time of a step whose shell set start, appended to build/stage_times.csv
+define step_time
+echo "$(1),$(2),$$(date -u +%FT%TZ),$$(( $$(date +%s) - start )),$(THREADS)" >> build/stage_times.csv
+endef
+
 define level_rules
 build/$(1)/stamps/synth: $(RTL) $(LIB_TCL) flow/$(1)/setup.tcl \
     flow/$(1)/synth.tcl FORCE
@@ -41,8 +46,10 @@ build/$(1)/stamps/synth: $(RTL) $(LIB_TCL) flow/$(1)/setup.tcl \
 build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
 	@mkdir -p build/$(1)/logs build/$(1)/synth
 	@echo "$(1): synth"
-	@$(YOSYS) -c flow/$(1)/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
-	  || { tail -n 30 build/$(1)/logs/synth.log; exit 1; }
+	@start=$$$$(date +%s); \
+	$(YOSYS) -c flow/$(1)/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/synth.log; exit 1; }; \
+	$$(call step_time,$(1),synth)
 
 build/$(1)/stamps/scan: build/$(1)/synth/$(1).v $(LIB_TCL) flow/$(1)/setup.tcl \
     flow/$(1)/scan.tcl $$(BLOCK_VIEWS_$(1)) FORCE
@@ -154,8 +161,10 @@ build/lpm_level/stamps/gds: build/lpm_level/final.def flow/lpm_level/gds.py FORC
 
 build/lpm_level/final.gds: build/lpm_level/stamps/gds
 	@echo "lpm_level: gds"
-	@$(PYTHON) flow/lpm_level/gds.py build/lpm_level/final.def $@ > build/lpm_level/logs/gds.log 2>&1 \
-	  || { tail -n 30 build/lpm_level/logs/gds.log; exit 1; }
+	@start=$$(date +%s); \
+	$(PYTHON) flow/lpm_level/gds.py build/lpm_level/final.def $@ > build/lpm_level/logs/gds.log 2>&1 \
+	  || { tail -n 30 build/lpm_level/logs/gds.log; exit 1; }; \
+	$(call step_time,lpm_level,gds)
 
 # hand-off views of the routed partition, one session a corner
 PARTITION_VIEWS := build/lpm_level/views/lpm_level.lef build/lpm_level/views/lpm_level.v \

@@ -87,15 +87,29 @@ proc legalize_changed {snapshot} {
 # goes back before the detailed route.
 set ::eco_nets {}
 set ::eco_open 0
+set ::eco_unjudged_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 proc eco_repair_timing {setup_margin hold_margin} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
   set ::eco_open 1
   remove_fillers
 
+  # Slew, capacitance and setup repair here cannot judge the buffers that they insert
+  # (EST-0027: their nets have no parasitics) and pick the smallest. In run 017 the top's stage
+  # split the fence table's clear net, whose fanout the route stage's antenna diodes had taken
+  # over the Liberty's limit, with an sg13g2_buf_1 (fanout13851; the net had 8 gates and 2
+  # diodes) that then drove 312 fF at 1.97 ns: the final extraction read -0.755 ns where the
+  # routed one read +0.110 ns. With the two smallest buffers left out it took an
+  # sg13g2_dlygate4sd3_1 (1.985 ns, -0.641 ns), so the delay cells are left out as well. Hold
+  # repair gets the delay cells back, since they are what it needs: in run 019 the partition's
+  # stage mended 14 hold misses at SRAM data inputs (-0.003 ns) with 8 sg13g2_dlygate4sd3_1 on
+  # short nets beside the pins, and the top's stage found none.
+  set_dont_use [concat $::dont_use_cells $::eco_unjudged_cells]
   repair_design_margins
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,buffer"
+  unset_dont_use [lsearch -all -inline $::eco_unjudged_cells sg13g2_dlygate*]
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $::dont_use_cells
   legalize_changed $snapshot
   check_placement -verbose
   set ::eco_nets [touched_nets $snapshot]

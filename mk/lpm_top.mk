@@ -45,10 +45,12 @@ build/lpm_top/stamps/gds: build/lpm_top/final.def build/lpm_level/final.gds $(BL
 
 build/lpm_top/final.gds: build/lpm_top/stamps/gds
 	@echo "lpm_top: gds"
-	@$(PYTHON) flow/lib/gds.py lpm_top build/lpm_top/final.def $@ \
+	@start=$$(date +%s); \
+	$(PYTHON) flow/lib/gds.py lpm_top build/lpm_top/final.def $@ \
 	  --macro RM_IHPSG13_1P_256x64_c2_bm_bist --macro RM_IHPSG13_1P_512x32_c2_bm_bist \
 	  --block lpm_level $(BLOCK_VIEW_DIR)/lpm_level.lef build/lpm_level/final.gds \
-	  > build/lpm_top/logs/gds.log 2>&1 || { tail -n 30 build/lpm_top/logs/gds.log; exit 1; }
+	  > build/lpm_top/logs/gds.log 2>&1 || { tail -n 30 build/lpm_top/logs/gds.log; exit 1; }; \
+	$(call step_time,lpm_top,gds)
 
 # hand-off views, one session a corner
 TOP_VIEWS := build/lpm_top/views/lpm_top.lef build/lpm_top/views/lpm_top.v \

@@ -112,7 +112,9 @@ PHYS_CHECKS := check-flat-timing check-clock-skew check-util-lpm_level check-em-
 phys-checks:
 	@failed=""; \
 	for target in $(PHYS_CHECKS); do \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(call step_time,check,$$target); \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

@@ -73,6 +73,8 @@ SIM_CHECKS := check-counters check-sram-model check-reset-rtl check-scan-lpm_lev
 sim-checks:
 	@failed=""; \
 	for target in $(SIM_CHECKS); do \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(call step_time,check,$$target); \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

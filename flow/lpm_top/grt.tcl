@@ -85,40 +85,31 @@ foreach net [$block getNets] {
 }
 puts "partition branches: $branch_buffers buffers, $branch_ties tie cells"
 
-# The partition's abstract carries no antenna areas, so the checker cannot see a long top wire
-# that ends on one of its gates or starts at one of its drivers. A diode goes beside every
-# partition input and beside every top gate that a partition drives.
+# The partition's LEF gives each pin's gate, diffusion and own metal area, so the antenna check
+# judges the top's wires into its inputs, and antenna repair puts a diode only where that check
+# needs one. A top gate that a partition drives still gets a diode beside it: the driver's
+# diffusion joins the top's wire only through the partition's pin.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set input_diodes 0
 set load_diodes 0
 foreach partition [instances_of lpm_level] {
-  set partition_inst [$block findInst $partition]
-  foreach iterm [$partition_inst getITerms] {
+  foreach iterm [[$block findInst $partition] getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      lassign [beside_pin $iterm $step $field_steps] x y
-      set inst [odb::dbInst_create $block $diode partition_diode_[incr input_diodes]]
-      $inst setLocation $x $y
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
+        continue
+      }
+      set inst [odb::dbInst_create $block $diode load_diode_[incr load_diodes]]
+      $inst setLocation {*}[$load_inst getLocation]
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set load_inst [$load getInst]
-        if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
-          continue
-        }
-        set inst [odb::dbInst_create $block $diode load_diode_[incr load_diodes]]
-        $inst setLocation {*}[$load_inst getLocation]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-      }
     }
   }
 }
-puts "diodes: $input_diodes at partition inputs, $load_diodes at gates that partitions drive"
+puts "diodes: $load_diodes at gates that partitions drive"
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -161,6 +152,20 @@ report_stage global_route_repaired_again
 # with a 10% margin 70 nets still broke the rule routed (run 012), and with 30% 103 nets, up to a
 # ratio of 309.4 (run 013), so the margin is 50%.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
+set input_diodes 0
+foreach partition [instances_of lpm_level] {
+  foreach iterm [[$block findInst $partition] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          incr input_diodes
+        }
+      }
+    }
+  }
+}
+puts "diodes on partition input nets after antenna repair: $input_diodes"
 check_placement -verbose
 global_connect
 
