@@ -81,3 +81,9 @@ eco-lpm_top: build/lpm_top/final.odb
 gds-lpm_top: build/lpm_top/final.gds
 views-lpm_top: $(TOP_VIEWS) build/lpm_top/final.gds
 views: views-lpm_top
+
+# picture of the whole top from its GDS, with the partitions' and macros' own layout, for the README
+.PHONY: picture-lpm_top
+build/lpm_top/lpm_top.png: build/lpm_top/final.gds build/lpm_top/final.def flow/layout_picture.py
+	$(PYTHON) flow/layout_picture.py build/lpm_top/final.gds build/lpm_top/final.def $@ --width 1024
+picture-lpm_top: build/lpm_top/lpm_top.png
