@@ -108,7 +108,7 @@ power-report:
 # every check runs, and the target fails if one does
 PHYS_CHECKS := check-flat-timing check-clock-skew check-util-lpm_level check-em-lpm_level check-em-lpm_top \
   check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units power-report \
-  antenna-strict-lpm_top
+  antenna-strict-lpm_level antenna-strict-lpm_top
 phys-checks:
 	@failed=""; \
 	for target in $(PHYS_CHECKS); do \
