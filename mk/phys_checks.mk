@@ -19,7 +19,7 @@ endef
 
 .PHONY: check-flat-timing check-clock-skew check-util-lpm_level check-em-lpm_level check-em-lpm_top \
   check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units phys-checks \
-  power-report power-report-lpm_level power-report-lpm_top
+  power-report power-report-lpm_level power-report-lpm_top check-partition-feed
 
 # setup and hold read flat, every mode at both corners
 check-flat-timing:
@@ -81,6 +81,12 @@ check-tm2-spacing:
 check-taps:
 	$(call phys_check,taps,ODB=build/lpm_top/final.odb CONFIG=signoff/lpm_top.toml $(CHECK_OPENROAD) check/taps.tcl)
 
+# the partition's sign-off feed points against the top's via landings on its supply pins
+CHECK_OPENROAD_PYTHON ?= openroad -python -no_splash -threads 1
+check-partition-feed:
+	$(call phys_check,partition-feed,$(CHECK_OPENROAD_PYTHON) check/partition_feed.py --odb build/lpm_top/final.odb \
+	  --config signoff/lpm_level.toml)
+
 # the flow's corner capacitance units against sign-off's corner SPEFs at both levels
 check-spef-units:
 	$(call phys_check,spef-units,$(CHECK_PYTHON) check/spef_units.py $(LEVEL_OUT)/parasitics $(TOP_OUT)/parasitics)
@@ -108,7 +114,7 @@ power-report:
 # every check runs, and the target fails if one does
 PHYS_CHECKS := check-flat-timing check-clock-skew check-util-lpm_level check-em-lpm_level check-em-lpm_top \
   check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units power-report \
-  antenna-strict-lpm_top
+  antenna-strict-lpm_top check-partition-feed
 phys-checks:
 	@failed=""; \
 	for target in $(PHYS_CHECKS); do \
@@ -134,7 +140,7 @@ define phys_expect
 endef
 
 .PHONY: phys-checks-self-test selftest-flat selftest-util selftest-em selftest-clock-width selftest-tm2 \
-  selftest-taps selftest-spef-units selftest-power-report
+  selftest-taps selftest-spef-units selftest-power-report selftest-partition-feed
 
 $(PHYS_SELFTEST)/out/%/parasitics/slow_1p08V_125C.spef: FORCE
 	@mkdir -p $(PHYS_SELFTEST)
@@ -190,6 +196,21 @@ selftest-taps:
 	$(call phys_expect,fail,taps-no-grid,ODB=build/lpm_top/floorplan.odb CONFIG=$(PHYS_SELFTEST)/taps.toml \
 	  $(CHECK_OPENROAD) check/taps.tcl)
 
+# The committed feed points pass on the top's final database. A copy with one point moved along
+# its pin, and a missing database, must fail.
+selftest-partition-feed:
+	@mkdir -p $(PHYS_SELFTEST)
+	$(call phys_expect,pass,partition-feed,$(CHECK_OPENROAD_PYTHON) check/partition_feed.py \
+	  --odb build/lpm_top/final.odb --config signoff/lpm_level.toml)
+	@sed '/^sources.VDD/s/\("TopMetal1", [0-9.]*, \)370.440\]/\1380.440]/' signoff/lpm_level.toml \
+	  > $(PHYS_SELFTEST)/feed_moved.toml
+	@! cmp -s signoff/lpm_level.toml $(PHYS_SELFTEST)/feed_moved.toml \
+	  || { echo "self-test partition-feed-moved: no point was moved"; exit 1; }
+	$(call phys_expect,fail,partition-feed-moved,$(CHECK_OPENROAD_PYTHON) check/partition_feed.py \
+	  --odb build/lpm_top/final.odb --config $(PHYS_SELFTEST)/feed_moved.toml)
+	$(call phys_expect,fail,partition-feed-no-database,$(CHECK_OPENROAD_PYTHON) check/partition_feed.py \
+	  --odb $(PHYS_SELFTEST)/none.odb --config signoff/lpm_level.toml)
+
 # a table whose slow unit differs from sign-off's, and a folder without SPEFs
 selftest-spef-units:
 	@mkdir -p $(PHYS_SELFTEST)
@@ -233,4 +254,4 @@ selftest-power-report:
 	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/changed.rst)
 
 phys-checks-self-test: selftest-util selftest-em selftest-clock-width selftest-tm2 selftest-taps selftest-flat \
-  selftest-spef-units selftest-power-report
+  selftest-spef-units selftest-power-report selftest-partition-feed
