@@ -244,12 +244,15 @@ def dump_shapes(odb, shapes):
 
 
 def self_test(lef):
-    """A 4 um TopMetal2 strap and a one-cut TopVia2 pass at a low current and fail at a high one."""
+    """A 4 um TopMetal2 strap, a one-cut TopVia2 and a 4 um TopMetal1 strap drawn only as a supply
+    pin, as the partition's are, pass at a low current and fail at a high one."""
     limits = lef_limits(lef)
     strap_limit = DERATE * limits["TopMetal2"][2] * 4.0 / PEAK_SCALE / 1e3
     via_limit = DERATE * limits["TopVia2"][2] / PEAK_SCALE / 1e3
+    pin_limit = DERATE * limits["TopMetal1"][2] * 4.0 / PEAK_SCALE / 1e3
     shapes = ("wire\tVDD\tTopMetal2\t0\t0\t100\t4\n"
               "wire\tVDD\tTopMetal1\t49\t0\t51\t100\n"
+              "pin\tVDD\tTopMetal1\t70\t0\t74\t100\n"
               "via\tVDD\tTopVia2\t49.5\t1.5\t50.5\t2.5\t1\n"
               "wire\tVSS\tTopMetal2\t0\t10\t100\t14\n"
               "via\tVSS\tTopVia2\t49.5\t11.5\t50.5\t12.5\t1\n")
@@ -269,7 +272,14 @@ def self_test(lef):
         vss = header + "TopMetal2,10,12,TopMetal2,20,12,1e-6\n"
         return {"VDD": vdd, "VSS": vss}
 
+    def pin_strap(amps):
+        vdd = header + f"TopMetal1,72,10,TopMetal1,72,60,{amps:.6e}\n"
+        vss = header + "TopMetal2,10,12,TopMetal2,20,12,1e-6\n"
+        return {"VDD": vdd, "VSS": vss}
+
     cases = [("strap and via at 90% of the derated limit", case(0.9 * strap_limit, 0.9 * via_limit), 0),
+             ("TopMetal1 pin strap at 90%", pin_strap(0.9 * pin_limit), 0),
+             ("TopMetal1 pin strap at 110%", pin_strap(1.1 * pin_limit), 1),
              ("via nodes 3 um either side of the via, at 90%", apart(0.9 * via_limit), 0),
              ("via nodes 3 um either side of the via, at 110%", apart(1.1 * via_limit), 1),
              ("via nodes 6.5 um from any via", apart(0.5 * via_limit, True), 1),
