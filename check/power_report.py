@@ -81,6 +81,16 @@ class Run:
         need(isinstance(value, (int, float)), f"{self.folder}/report.json has no figure {name}")
         return float(value)
 
+    def layout(self, level):
+        """The GDS that the run read, or its database where the run read no GDS (--only power,ir)."""
+        for suffix in (".gds", ".odb"):
+            found = [(path, digest) for path, digest in self.report["inputs"].items()
+                     if path.endswith(suffix) and level in path.split("/")]
+            if found:
+                need(len(found) == 1, f"{self.folder}/report.json names more than one {suffix} of {level}")
+                return found[0]
+        raise Unreadable(f"{self.folder}/report.json names no GDS or database of {level} among its inputs")
+
     def gds(self, level):
         found = [(path, digest) for path, digest in self.report["inputs"].items()
                  if path.endswith(".gds") and level in path.split("/")]
@@ -226,6 +236,37 @@ def read_em(path, run):
     return {"judged": judged, "skipped": skipped, "misses": misses, "verdict": verdict}
 
 
+# the partition's feed points, from check/partition_feed.py's log
+
+def read_feed(path):
+    placements, chosen, verdict = {}, None, None
+    for line in read_text(path).splitlines():
+        if not line.strip() or line.startswith("#") or re.match(r"\[(WARNING|INFO) [A-Z]+-\d+\]", line):
+            continue
+        if found := re.fullmatch(r"(\S+) (\S+): VDD (\d+) points on (\d+) of (\d+) pins, (\d+) cuts, "
+                                 r"VSS (\d+) points on (\d+) of (\d+) pins, (\d+) cuts", line):
+            placements[found.group(1)] = {
+                "orient": found.group(2),
+                "VDD": {"points": int(found.group(3)), "fed": int(found.group(4)), "pins": int(found.group(5)),
+                        "cuts": int(found.group(6))},
+                "VSS": {"points": int(found.group(7)), "fed": int(found.group(8)), "pins": int(found.group(9)),
+                        "cuts": int(found.group(10))}}
+        elif found := re.fullmatch(r"chosen (\S+): VDD (\d+) points, VSS (\d+) points; the same points in (.+)", line):
+            chosen = {"name": found.group(1), "VDD": int(found.group(2)), "VSS": int(found.group(3)),
+                      "same": found.group(4).split(", ")}
+        elif found := re.fullmatch(r"(PASS|FAIL) partition feed: (.*)", line):
+            verdict = (found.group(1), found.group(2))
+        elif line.startswith("MISS ") or line.startswith("feed points of "):
+            continue
+        else:
+            raise Unreadable(f"{path}: unread line {line[:120]!r}")
+    need(verdict, f"{path} has no PASS or FAIL line, so check/partition_feed.py did not finish")
+    need(placements and chosen and chosen["name"] in placements,
+         f"{path} gives no placements or no chosen placement")
+    need("committed sources" in verdict[1], f"{path} is not a check of committed sources (--config)")
+    return {"placements": placements, "chosen": chosen, "verdict": verdict}
+
+
 # supply pins of the top's layout
 
 ORIENT = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
@@ -302,8 +343,26 @@ def build(arguments):
     scripts = {rail: read_ir_script(run, rail) for rail in RAILS}
     macros = read_macros(run)
     em = read_em(arguments.em, run)
-    gds_path, gds_digest = run.gds(level)
+    gds_path, gds_digest = run.layout(level)
     misses = []
+
+    feed = None
+    if level == "lpm_level":
+        need(arguments.feed, "the partition's report needs check/partition_feed.py's log (--feed)")
+        feed = read_feed(arguments.feed)
+        for rail in RAILS:
+            if drops[rail]["feed_layer"]:
+                misses.append(f"sign-off fed {rail} {drops[rail]['feed']} as ideal supplies, so the drop and current "
+                              "along the partition's TopMetal1 straps are not solved; it must be fed at the top's "
+                              "via landings (power.sources)")
+            elif drops[rail]["points"] != feed["chosen"][rail] or len(scripts[rail]["sources"]) != drops[rail]["points"]:
+                misses.append(f"sign-off fed {rail} at {len(scripts[rail]['sources'])} sources, but the top's "
+                              f"{feed['chosen']['name']} lands {feed['chosen'][rail]} arrays on its {rail} pins")
+        if feed["verdict"][0] != "PASS":
+            misses.append(f"the partition's feed points do not match the top's via landings: {feed['verdict'][1]}")
+        strap = em["judged"].get("TopMetal1")
+        if strap and strap["density"] <= 0.0:
+            misses.append("the em report finds no current on TopMetal1, so the straps' current is not solved")
 
     partition = None
     unfed = []
@@ -334,6 +393,11 @@ def build(arguments):
             mixed = True
             misses.append(f"the partition's run signed off GDS {partition_gds[1][:12]}, but the top was built on "
                           f"{used_gds[1][:12]}")
+        for rail in RAILS:
+            if partition_drops[rail]["feed_layer"]:
+                mixed = True
+                misses.append(f"the partition's run fed {rail} {partition_drops[rail]['feed']} as ideal supplies, "
+                              "so its drop leaves out the drop along its TopMetal1 straps")
         if unfed or mixed:
             misses.append("the sum of the two levels' drops is not formed")
 
@@ -377,9 +441,15 @@ def build(arguments):
     # IR drop
     share = SHARE_PCT[level]
     text += section("Static IR drop")
-    text += [f"Sign-off solves each rail at the peak power with ideal supplies and judges it against the level's "
-             f"share of {share:g}% of {SUPPLY_VOLTS:g} V. The {PEAK_SCALE:g} times column scales the same solution, "
-             f"since the drop is linear in current.", ""]
+    if level == "lpm_top":
+        supplies = "at the taps (Supply taps)"
+    elif all(drops[rail]["points"] for rail in RAILS):
+        supplies = "at the feed points given under Supply feed"
+    else:
+        supplies = "over its pin shapes"
+    text += [f"Sign-off solves each rail at the peak power with ideal supplies {supplies} and judges it against the "
+             f"level's share of {share:g}% of {SUPPLY_VOLTS:g} V. The {PEAK_SCALE:g} times column scales the same "
+             f"solution, since the drop is linear in current.", ""]
     rows = []
     for rail in RAILS:
         drop = drops[rail]
@@ -440,14 +510,17 @@ def build(arguments):
     if feeds:
         paragraph.append(f"The pin shapes on {' and '.join(feeds)} are this run's ideal supply, so the current along "
                          "them is not solved here.")
+    elif level == "lpm_level":
+        paragraph.append("The TopMetal1 row holds the partition's supply straps, which are its pins and carry "
+                         "their current along the pin to the feed points.")
     if paragraph:
         text += [" ".join(paragraph), ""]
     if em["verdict"][0] != "PASS":
         misses.append(f"the em report says FAIL: {em['verdict'][1]}")
         misses.extend(f"em: {miss}" for miss in em["misses"])
 
-    # taps
-    text += section("Supply taps")
+    # taps, or the partition's feed
+    text += section("Supply taps" if level == "lpm_top" else "Supply feed")
     if level == "lpm_top":
         dbu, die, pins = read_def_pins(os.path.join(run.folder, "layout", "final.def"), RAILS)
         middle = (die[1] + die[3]) / 2
@@ -484,9 +557,32 @@ def build(arguments):
                  f"the feed points that its IR solution used ({'; '.join(clean(note) for note in ir_notes)}).", ""]
         text += table(["rail", "edge", "taps", "x of each tap (um)", "y (um)", "sign-off sources in them"], rows)
     else:
-        text += [f"The partition has no taps of its own. Sign-off feeds "
-                 + " and ".join(f"{rail} {drops[rail]['feed']}" for rail in RAILS)
-                 + ", as ideal supplies, and the top's report covers the taps that feed them.", ""]
+        chosen = feed["chosen"]
+        placements = feed["placements"]
+        others = [name for name in placements if name != chosen["name"]]
+        same = [name for name in others if name in chosen["same"]]
+        text += [f"The partition has no taps of its own. The top joins its TopMetal2 straps to the partition's "
+                 f"TopMetal1 supply pins by TopVia2 arrays, and the partition is fed where they land: one point at "
+                 f"the centre of each array, in the partition's coordinates, from {chosen['name']} "
+                 f"({placements[chosen['name']]['orient']}), {chosen['VDD']} points on VDD and {chosen['VSS']} on "
+                 f"VSS. check/partition_feed.py found them on the top's final database and holds the configuration's "
+                 f"sources to them ({clean(feed['verdict'][0] + ' ' + feed['verdict'][1])})."
+                 + (f" {', '.join(same)} give the same points." if same and len(same) == len(others) else
+                    " The placements give different points, and the one with the fewest is used." if others else ""),
+                 ""]
+        text += table(["placement", "orientation", "VDD points (pins fed)", "VSS points (pins fed)", "cuts per rail"],
+                      [[f"``{name}``", entry["orient"],
+                        f"{entry['VDD']['points']} ({entry['VDD']['fed']} of {entry['VDD']['pins']})",
+                        f"{entry['VSS']['points']} ({entry['VSS']['fed']} of {entry['VSS']['pins']})",
+                        f"{entry['VDD']['cuts']}, {entry['VSS']['cuts']}"] for name, entry in placements.items()])
+        sentence = ("With this feed the partition's drop is "
+                    + " and ".join(f"{drops[rail]['mv']:.3f} mV ({drops[rail]['pct']:.4f}%) on {rail}" for rail in RAILS))
+        strap = em["judged"].get("TopMetal1")
+        if strap:
+            sentence += (f", and the TopMetal1 straps' worst density at {PEAK_SCALE:g} times the peak is "
+                         f"{strap['density']:.4g} {strap['unit']}, {strap['pct']:.1f}% of the derated limit of "
+                         f"{strap['limit']:g} {strap['unit']}, at {strap['where']}")
+        text += [sentence + ".", ""]
 
     # estimates
     text += section("Estimates")
@@ -496,11 +592,17 @@ def build(arguments):
     if memories:
         text += [f"* The SRAMs' supply currents are their Liberty models' access energies and leakage "
                  f"({', '.join(memories)}), drawn at the macros' supply pins. Nothing inside a macro is solved."]
+    if feed:
+        text += ["* Every TopVia2 array covers its pin from end to end, but its feed point stands at the array's "
+                 "centre. The point draws the whole pin's current through half the pin, so the drop and the straps' "
+                 "density are upper bounds of what the arrays give."]
     if partition and not unfed:
         text += [f"* Each partition is a load of {blocks[0]['mw']:.2f} mW at its supply pins, the power that sign-off "
                  "took from a run of the partition. Its pin shapes are part of the top's solution but lie inside its "
-                 "abstract, where em.py judges nothing, and its grid below the pins is judged in the partition's "
-                 "report."]
+                 "abstract, where em.py judges nothing. The partition's report judges its TopMetal1 straps and the "
+                 "grid below them"
+                 + (", with the partition fed at the top's via landings." if all(partition_drops[rail]["points"]
+                                                                                 for rail in RAILS) else ".")]
     elif partition:
         text += [f"* Sign-off counted no power in {', '.join(unfed)} (see Result)."]
     text += [f"* Sign-off's notes: {'; '.join(clean(note) for note in power['notes'] + ir_notes)}.", ""]
@@ -521,6 +623,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="the level's sign-off output folder")
     parser.add_argument("--em", required=True, help="check/em.py's report for that folder")
     parser.add_argument("--partition", help="the partition's sign-off output folder, for the top")
+    parser.add_argument("--feed", help="check/partition_feed.py's log, for the partition")
     parser.add_argument("--run", help="a sentence naming the run, for the heading")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

@@ -93,11 +93,12 @@ check-spef-units:
 
 # Supply report of each level from its sign-off folder and its em report. It reads the em reports
 # as they stand, so it runs after check-em-* and fails if their current files have changed since.
+# The partition's also reads the feed check's log, so it runs after check-partition-feed.
 POWER_RUN ?=
 power-report-lpm_level:
 	$(call phys_check,power-lpm_level,$(CHECK_PYTHON) check/power_report.py --level lpm_level \
-	  --signoff $(LEVEL_OUT) --em build/check/em-lpm_level.rpt --out build/check/power-lpm_level.rst \
-	  $(if $(POWER_RUN),--run "$(POWER_RUN)"))
+	  --signoff $(LEVEL_OUT) --em build/check/em-lpm_level.rpt --feed build/check/partition-feed.log \
+	  --out build/check/power-lpm_level.rst $(if $(POWER_RUN),--run "$(POWER_RUN)"))
 
 power-report-lpm_top:
 	$(call phys_check,power-lpm_top,$(CHECK_PYTHON) check/power_report.py --level lpm_top \
@@ -113,8 +114,8 @@ power-report:
 
 # every check runs, and the target fails if one does
 PHYS_CHECKS := check-flat-timing check-clock-skew check-util-lpm_level check-em-lpm_level check-em-lpm_top \
-  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units power-report \
-  antenna-strict-lpm_top check-partition-feed
+  check-clock-width-lpm_level check-clock-width-lpm_top check-tm2-spacing check-taps check-spef-units \
+  check-partition-feed power-report antenna-strict-lpm_top
 phys-checks:
 	@failed=""; \
 	for target in $(PHYS_CHECKS); do \
@@ -223,27 +224,29 @@ selftest-spef-units:
 # The supply report on the hand-written folders of tests/cases/power_report must pass at both levels
 # and give the fixture's sum of VDD drops. Copies without the partition's VSS solution, without its
 # ir check, with the top's partitions drawing no current in its IR, or with a current file changed
-# after its em report must fail.
+# after its em report must fail. So must the partition's report without the feed check's log, and
+# both reports where the partition's run was fed over its pins instead of at the via landings.
 POWER_CASES := tests/cases/power_report
 POWER_SELFTEST := $(PHYS_SELFTEST)/power
 POWER_REPORT := $(CHECK_PYTHON) check/power_report.py
+POWER_FEED := $(POWER_CASES)/partition-feed.log
 selftest-power-report:
 	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)
 	$(call phys_expect,pass,power-report-level,$(POWER_REPORT) --level lpm_level --signoff $(POWER_CASES)/lpm_level \
-	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/level.rst)
+	  --em $(POWER_CASES)/em-lpm_level.rpt --feed $(POWER_FEED) --out $(POWER_SELFTEST)/level.rst)
 	$(call phys_expect,pass,power-report-top,$(POWER_REPORT) --level lpm_top --signoff $(POWER_CASES)/lpm_top \
 	  --partition $(POWER_CASES)/lpm_level --em $(POWER_CASES)/em-lpm_top.rpt --out $(POWER_SELFTEST)/top.rst)
 	@grep -q '^     - 0.4375$$' $(POWER_SELFTEST)/top.rst \
 	  || { echo "self-test power-report-top: the VDD sum at 1.25 x peak is not 0.4375%"; exit 1; }
 	@cp -r $(POWER_CASES)/lpm_level $(POWER_SELFTEST)/no_vss && rm $(POWER_SELFTEST)/no_vss/ir/VSS.tcl
 	$(call phys_expect,fail,power-report-no-vss,$(POWER_REPORT) --level lpm_level --signoff $(POWER_SELFTEST)/no_vss \
-	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/no_vss.rst)
+	  --em $(POWER_CASES)/em-lpm_level.rpt --feed $(POWER_FEED) --out $(POWER_SELFTEST)/no_vss.rst)
 	@test ! -e $(POWER_SELFTEST)/no_vss.rst || { echo "self-test power-report-no-vss: a report was written"; exit 1; }
 	@cp -r $(POWER_CASES)/lpm_level $(POWER_SELFTEST)/no_ir
 	@$(CHECK_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; \
 	  json.dump(report, open(sys.argv[1], "w"))' $(POWER_SELFTEST)/no_ir/report.json
 	$(call phys_expect,fail,power-report-no-ir,$(POWER_REPORT) --level lpm_level --signoff $(POWER_SELFTEST)/no_ir \
-	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/no_ir.rst)
+	  --em $(POWER_CASES)/em-lpm_level.rpt --feed $(POWER_FEED) --out $(POWER_SELFTEST)/no_ir.rst)
 	@cp -r $(POWER_CASES)/lpm_top $(POWER_SELFTEST)/unfed
 	@sed -i 's/"\(u_level[2-5]\)" "[^"]*"/"\1" "0.0"/g' $(POWER_SELFTEST)/unfed/ir/VDD.tcl $(POWER_SELFTEST)/unfed/ir/VSS.tcl
 	$(call phys_expect,fail,power-report-unfed,$(POWER_REPORT) --level lpm_top --signoff $(POWER_SELFTEST)/unfed \
@@ -251,7 +254,16 @@ selftest-power-report:
 	@cp -r $(POWER_CASES)/lpm_level $(POWER_SELFTEST)/changed
 	@echo 'Metal5,10.0,300.0,Metal5,30.0,300.0,2.0e-4' >> $(POWER_SELFTEST)/changed/ir/VDD.current.csv
 	$(call phys_expect,fail,power-report-changed,$(POWER_REPORT) --level lpm_level --signoff $(POWER_SELFTEST)/changed \
-	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/changed.rst)
+	  --em $(POWER_CASES)/em-lpm_level.rpt --feed $(POWER_FEED) --out $(POWER_SELFTEST)/changed.rst)
+	$(call phys_expect,fail,power-report-no-feed,$(POWER_REPORT) --level lpm_level --signoff $(POWER_CASES)/lpm_level \
+	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/no_feed.rst)
+	@cp -r $(POWER_CASES)/lpm_level $(POWER_SELFTEST)/pin_feed
+	@sed -i 's/\(VDD\|VSS\) at the 2 points of power.sources/\1 over its 2 pin shapes on TopMetal1/g' \
+	  $(POWER_SELFTEST)/pin_feed/report.json
+	$(call phys_expect,fail,power-report-pin-feed,$(POWER_REPORT) --level lpm_level --signoff $(POWER_SELFTEST)/pin_feed \
+	  --em $(POWER_CASES)/em-lpm_level.rpt --feed $(POWER_FEED) --out $(POWER_SELFTEST)/pin_feed.rst)
+	$(call phys_expect,fail,power-report-top-pin-feed,$(POWER_REPORT) --level lpm_top --signoff $(POWER_CASES)/lpm_top \
+	  --partition $(POWER_SELFTEST)/pin_feed --em $(POWER_CASES)/em-lpm_top.rpt --out $(POWER_SELFTEST)/top_pin_feed.rst)
 
 phys-checks-self-test: selftest-util selftest-em selftest-clock-width selftest-tm2 selftest-taps selftest-flat \
   selftest-spef-units selftest-power-report selftest-partition-feed

@@ -2,4 +2,4 @@
 set ::so::net "VSS"
 set ::so::volts "1.2"
 set ::so::watts [list "_100_" "2.00001e-06" "g_bank[0].u_bank.u_sram.u_sram" "0.0015"]
-set ::so::sources [list [list "TopMetal1" [list "49400" "0" "53400" "740880"]] [list "TopMetal1" [list "125000" "0" "129000" "740880"]]]
+set ::so::sources [list [list "TopMetal1" [list "49400" "368440" "53400" "372440"]] [list "TopMetal1" [list "125000" "368440" "129000" "372440"]]]
