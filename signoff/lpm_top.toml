@@ -14,7 +14,7 @@ gds = "build/lpm_top/final.gds"
 from_ns = "rebuild_start_ns"
 to_ns = "rebuild_end_ns"
 sources.VDD = [["TopMetal2", 348.850, 3.120], ["TopMetal2", 1043.820, 3.120], ["TopMetal2", 1738.800, 3.120], ["TopMetal2", 2433.780, 3.120], ["TopMetal2", 3128.750, 3.120], ["TopMetal2", 348.850, 1856.640], ["TopMetal2", 1043.820, 1856.640], ["TopMetal2", 1738.800, 1856.640], ["TopMetal2", 2433.780, 1856.640], ["TopMetal2", 3128.750, 1856.640]]
-sources.VSS = [["TopMetal2", 354.450, 10.120], ["TopMetal2", 1046.620, 10.120], ["TopMetal2", 1738.800, 10.120], ["TopMetal2", 2430.980, 10.120], ["TopMetal2", 3123.150, 10.120], ["TopMetal2", 354.450, 1849.640], ["TopMetal2", 1046.620, 1849.640], ["TopMetal2", 1738.800, 1849.640], ["TopMetal2", 2430.980, 1849.640], ["TopMetal2", 3123.150, 1849.640]]
+sources.VSS = [["TopMetal2", 388.850, 10.120], ["TopMetal2", 1083.820, 10.120], ["TopMetal2", 1778.800, 10.120], ["TopMetal2", 2473.780, 10.120], ["TopMetal2", 3168.750, 10.120], ["TopMetal2", 388.850, 1849.640], ["TopMetal2", 1083.820, 1849.640], ["TopMetal2", 1778.800, 1849.640], ["TopMetal2", 2473.780, 1849.640], ["TopMetal2", 3168.750, 1849.640]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -126,36 +126,207 @@ foreach row $rows {
   $topmetal2 setDirection HORIZONTAL
 }
 
-# five taps per rail on each of the ring's north and south sides, evenly spaced
-set tap_length 10.0
+# Five taps per rail on each of the ring's north and south sides, evenly spaced, every tap a
+# TopMetal2 port of one supply pin per rail running from the die edge over its ring side. A VSS
+# tap sits 40 um east of each VDD tap and leaves through a gap in the VDD ring side, which is
+# carried under the gap on TopMetal1.
+set tap_width 10.0
+set tap_offset 40.0
+set gap_space 3.0
+set via_length 10.0
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set grid [expr {round(0.01 * $dbu)}]
+set half [expr {round($tap_width * $dbu / 2)}]
+
+# layers of a wire, or of a via its bottom and top
+proc via_layers {wire} {
+  if {![$wire isVia]} {
+    return [list [$wire getTechLayer]]
+  }
+  set via [$wire getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$wire getTechVia]
+  }
+  return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+
+# the ring's TopMetal2 sides along the north and south edges
+set ring {}
+foreach net_name {VDD VSS} {
+  set sides {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $topmetal2 || [$wire getDX] < [$wire getDY]} {
+        continue
+      }
+      lappend sides $wire
+    }
+  }
+  set sides [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $sides]
+  foreach edge {south north} side [list [lindex $sides 0] [lindex $sides end]] {
+    dict set ring $net_name $edge [list [$side getSWire] [$side xMin] [$side yMin] [$side xMax] [$side yMax] $side]
+  }
+}
+
+# tap centres on a 10 nm grid, so that both tap edges lie on the 5 nm manufacturing grid
+set taps {}
+foreach edge {south north} {
+  lassign [dict get $ring VDD $edge] - x0 - x1
+  for {set tap 0} {$tap < 5} {incr tap} {
+    set centre [expr {round(($x0 + ($x1 - $x0) * (2 * $tap + 1) / 10.0) / $grid) * $grid}]
+    dict lappend taps VDD [list $edge $centre]
+    dict lappend taps VSS [list $edge [expr {$centre + round($tap_offset * $dbu)}]]
+  }
+}
+
+# TopMetal1 carries 15 mA/um against TopMetal2's 16 mA/um, so the 4 um ring side needs 4.3 um of
+# bridge. It is 5 um wide, from the ring's outer edge, which leaves 2 um to the VSS TopMetal1
+# straps that end under the VSS ring side.
+set bridge_width 5.0
+set bridge_space 1.64
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+
+# bridge vias: the ring corner's TopVia2 array, stretched along the ring side
+set corner_via ""
+foreach via [$block getVias] {
+  if {[$via getTopLayer] eq $topmetal2 && [$via hasParams] && [[$via getViaParams] getNumCutRows] == 2 \
+      && [[$via getViaParams] getNumCutCols] == 2} {
+    set corner_via $via
+  }
+}
+if {$corner_via eq ""} {
+  error "no 2 x 2 TopVia2 array at the ring corners to model the bridge vias on"
+}
+set params [$corner_via getViaParams]
+set cut [$params getXCutSize]
+set cut_pitch [expr {$cut + [$params getXCutSpacing]}]
+set reach [expr {round($via_length * $dbu)}]
+set columns [expr {($reach - 2 * [$params getXTopEnclosure] - $cut) / $cut_pitch + 1}]
+set enclosure [expr {($reach - $cut - ($columns - 1) * $cut_pitch) / 2}]
+$params setNumCutCols $columns
+$params setXTopEnclosure $enclosure
+$params setXBottomEnclosure $enclosure
+set via [odb::dbVia_create $block "tap_bridge_${columns}x2"]
+$via setViaGenerateRule [$corner_via getViaGenerateRule]
+$via setViaParams $params
+
+foreach edge {south north} {
+  lassign [dict get $ring VDD $edge] swire start y0 end y1 side
+  set gaps {}
+  foreach tap [dict get $taps VSS] {
+    lassign $tap tap_edge centre
+    if {$tap_edge eq $edge} {
+      lappend gaps [expr {$centre - $half - round($gap_space * $dbu)}] [expr {$centre + $half + round($gap_space * $dbu)}]
+    }
+  }
+  set via_y [expr {($y0 + $y1) / 2}]
+  if {$edge eq "south"} {
+    set bridge_y0 $y0
+    set bridge_y1 [expr {$y0 + round($bridge_width * $dbu)}]
+  } else {
+    set bridge_y0 [expr {$y1 - round($bridge_width * $dbu)}]
+    set bridge_y1 $y1
+  }
+
+  # the ring's own vias over the gaps and the bridge ends go, as the bridge vias replace them
+  set vdd_wires [concat {*}[lmap vdd_swire [$vdd getSWires] {$vdd_swire getWires}]]
+  foreach {low high} $gaps {
+    foreach wire $vdd_wires {
+      if {[$wire isVia] && [via_layers $wire] eq [list $topmetal1 $topmetal2] && [$wire xMax] > $low - $reach \
+          && [$wire xMin] < $high + $reach && [$wire yMin] < $y1 && [$wire yMax] > $y0} {
+        odb::dbSBox_destroy $wire
+      }
+    }
+  }
+  set vdd_wires [concat {*}[lmap vdd_swire [$vdd getSWires] {$vdd_swire getWires}]]
+
+  # the ring side in pieces between the gaps, each gap bridged on TopMetal1
+  odb::dbSBox_destroy $side
+  foreach {low high} $gaps {
+    odb::dbSBox_create $swire $topmetal2 $start $y0 $low $y1 RING
+    set start $high
+
+    # A bridge end that stops short of a VDD TopMetal1 strap by less than the spacing runs on
+    # over it.
+    set bridge_x0 [expr {$low - $reach}]
+    set bridge_x1 [expr {$high + $reach}]
+    set space [expr {round($bridge_space * $dbu)}]
+    foreach wire $vdd_wires {
+      if {[$wire isVia] || [$wire getTechLayer] ne $topmetal1 || [$wire yMax] <= $bridge_y0 - $space \
+          || [$wire yMin] >= $bridge_y1 + $space} {
+        continue
+      }
+      if {[$wire xMin] >= $bridge_x1 && [$wire xMin] < $bridge_x1 + $space} {
+        set bridge_x1 [$wire xMax]
+      }
+      if {[$wire xMax] <= $bridge_x0 && [$wire xMax] > $bridge_x0 - $space} {
+        set bridge_x0 [$wire xMin]
+      }
+    }
+    odb::dbSBox_create $swire $topmetal1 $bridge_x0 $bridge_y0 $bridge_x1 $bridge_y1 RING
+    odb::dbSBox_create $swire $via [expr {$low - $reach / 2}] $via_y RING
+    odb::dbSBox_create $swire $via [expr {$high + $reach / 2}] $via_y RING
+
+    # VSS must keep its TopMetal1 spacing from the bridge
+    foreach vss_wire [concat {*}[lmap vss_swire [$vss getSWires] {$vss_swire getWires}]] {
+      if {$topmetal1 in [via_layers $vss_wire] && [$vss_wire xMax] > $bridge_x0 - $space \
+          && [$vss_wire xMin] < $bridge_x1 + $space && [$vss_wire yMax] > $bridge_y0 - $space \
+          && [$vss_wire yMin] < $bridge_y1 + $space} {
+        error [format "VSS TopMetal1 at (%.2f, %.2f) is within %.2f um of the %s bridge at x %.2f" \
+          [expr {[$vss_wire xMin] / double($dbu)}] [expr {[$vss_wire yMin] / double($dbu)}] $bridge_space $edge \
+          [expr {$low / double($dbu)}]]
+      }
+    }
+  }
+  odb::dbSBox_create $swire $topmetal2 $start $y0 $end $y1 RING
+}
+
+# taps, each its own TopMetal2 wire under its port
+set die [$block getDieArea]
 set sources {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set sides {}
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2" || [$wire getDX] < [$wire getDY]} {
-        continue
-      }
-      lappend sides [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax]]
-    }
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
   }
-  set sides [lsort -integer -index 0 $sides]
-  foreach side [list [lindex $sides 0] [lindex $sides end]] edge {south north} {
-    lassign $side y0 y1 x0 x1
-    for {set tap 0} {$tap < 5} {incr tap} {
-      # on a 10 nm grid, so that both edges of the pin lie on the 5 nm manufacturing grid
-      set grid [expr {round(0.01 * $dbu)}]
-      set centre [expr {round(($x0 + ($x1 - $x0) * (2 * $tap + 1) / 10.0) / $grid) * $grid}]
-      set half [expr {round($tap_length * 500)}]
-      set bterm [odb::dbBTerm_create $net ${net_name}_${edge}_$tap]
-      $bterm setSigType [$net getSigType]
-      $bterm setIoType INOUT
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $topmetal2 [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1
-      $pin setPlacementStatus FIRM
-      dict lappend sources $net_name [format {["TopMetal2", %.3f, %.3f]} [expr {$centre / double($dbu)}] \
-        [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  foreach tap [dict get $taps $net_name] {
+    lassign $tap edge centre
+    lassign [dict get $ring $net_name $edge] swire - ring_y0 - ring_y1
+    if {$edge eq "south"} {
+      set y0 [$die yMin]
+      set y1 $ring_y1
+    } else {
+      set y0 $ring_y0
+      set y1 [$die yMax]
+    }
+    odb::dbSBox_create $swire $topmetal2 [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1 STRIPE
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $topmetal2 [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1
+    $pin setPlacementStatus FIRM
+    dict lappend sources $net_name [format {["TopMetal2", %.3f, %.3f]} [expr {$centre / double($dbu)}] \
+      [expr {($ring_y0 + $ring_y1) / 2.0 / $dbu}]]
+  }
+}
+
+# No other net's TopMetal2 may lie beside a tap, from the die edge to the end of the tap.
+set tm2_space 2.0
+foreach net_name {VDD VSS} other {VSS VDD} {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    foreach swire [[$block findNet $other] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $topmetal2 \
+            && [$wire xMax] > [$box xMin] - round($tm2_space * $dbu) && [$wire xMin] < [$box xMax] + round($tm2_space * $dbu) \
+            && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+          error [format "%s TopMetal2 at (%.2f, %.2f) blocks the %s tap at x %.2f" $other \
+            [expr {[$wire xMin] / double($dbu)}] [expr {[$wire yMin] / double($dbu)}] $net_name \
+            [expr {[$box xMin] / double($dbu)}]]
+        }
+      }
     }
   }
 }
