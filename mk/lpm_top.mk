@@ -57,7 +57,7 @@ TOP_VIEWS := build/lpm_top/views/lpm_top.lef build/lpm_top/views/lpm_top.v \
     build/lpm_top/views/lpm_top_$(corner).spef)
 
 build/lpm_top/stamps/views: build/lpm_top/final.odb build/lpm_top/final.v $(TOP_TCL) $(TOP_SDC) \
-    flow/lpm_top/views.tcl FORCE
+    flow/lpm_top/views.tcl flow/lpm_top/tap_openings.tcl FORCE
 	$(stamp)
 
 $(TOP_VIEWS) &: build/lpm_top/stamps/views

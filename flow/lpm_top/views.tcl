@@ -43,7 +43,9 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  set abstract_lef $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_lef
+  source $flow_dir/lpm_top/tap_openings.tcl
   file copy -force $build_dir/final.v $views_dir/$design.v
   file copy -force constraints/$design/func.sdc $views_dir/$design.sdc
 }
