@@ -77,9 +77,10 @@ $(eval $(call level_checks,lpm_top,$(TOP_OUT)))
 check-tm2-spacing:
 	$(call phys_check,tm2-spacing,$(CHECK_PYTHON) check/tm2_spacing.py build/lpm_top/final.gds --top lpm_top)
 
-# supply taps of the top against its sign-off feed points
+# supply taps of the top, in its database and its abstract, against its sign-off feed points
 check-taps:
-	$(call phys_check,taps,ODB=build/lpm_top/final.odb CONFIG=signoff/lpm_top.toml $(CHECK_OPENROAD) check/taps.tcl)
+	$(call phys_check,taps,ODB=build/lpm_top/final.odb LEF=build/lpm_top/views/lpm_top.lef CONFIG=signoff/lpm_top.toml \
+	  TABLE_OUT=build/check/taps.rst $(CHECK_OPENROAD) check/taps.tcl)
 
 # the flow's corner capacitance units against sign-off's corner SPEFs at both levels
 check-spef-units:
@@ -174,21 +175,41 @@ selftest-tm2:
 	$(call phys_expect,pass,tm2,$(CHECK_PYTHON) check/tm2_spacing.py --self-test)
 	$(call phys_expect,fail,tm2-no-layout,$(CHECK_PYTHON) check/tm2_spacing.py $(PHYS_SELFTEST)/none.gds)
 
-# The taps of the placed top give the feed points of a configuration that must pass. The same
-# with one point moved off its tap, and a top without a grid, must fail.
+# The taps of the power grid database give the feed points of a configuration that must pass
+# with an abstract written from it. The same with one point moved off its tap, with the abstract's
+# TopMetal2 obstruction left whole, and a top without a grid, must fail, as must release 1.0's
+# grid and abstract, whose taps are pins of their own behind the obstruction and the VDD ring.
+TAPS_RELEASE_ODB ?= build/lpm_top/release_1.0/pdn.odb
+TAPS_RELEASE_LEF ?= build/lpm_top/release_1.0/lpm_top.lef
+TAPS_RELEASE_SOURCES ?= build/lpm_top/release_1.0/power_sources.toml
 selftest-taps:
 	@mkdir -p $(PHYS_SELFTEST)
-	@rm -f $(PHYS_SELFTEST)/taps.toml
-	@-ODB=build/lpm_top/pdn.odb CONFIG=signoff/lpm_top.toml SOURCES_OUT=$(PHYS_SELFTEST)/taps.toml \
-	  $(CHECK_OPENROAD) check/taps.tcl > $(PHYS_SELFTEST)/taps-sources.log 2>&1
+	@rm -f $(PHYS_SELFTEST)/taps.toml $(PHYS_SELFTEST)/taps.lef $(PHYS_SELFTEST)/taps_whole.lef
+	@echo 'read_db build/lpm_top/pdn.odb; set abstract_lef $(PHYS_SELFTEST)/taps_whole.lef; \
+	  write_abstract_lef -bloat_occupied_layers $$abstract_lef; file copy $$abstract_lef $(PHYS_SELFTEST)/taps.lef; \
+	  set abstract_lef $(PHYS_SELFTEST)/taps.lef; source flow/lpm_top/tap_openings.tcl' > $(PHYS_SELFTEST)/taps_abstract.tcl
+	@$(CHECK_OPENROAD) $(PHYS_SELFTEST)/taps_abstract.tcl > $(PHYS_SELFTEST)/taps-abstract.log 2>&1 \
+	  || { tail -n 5 $(PHYS_SELFTEST)/taps-abstract.log; exit 1; }
+	@-ODB=build/lpm_top/pdn.odb LEF=$(PHYS_SELFTEST)/taps.lef CONFIG=signoff/lpm_top.toml \
+	  SOURCES_OUT=$(PHYS_SELFTEST)/taps.toml $(CHECK_OPENROAD) check/taps.tcl > $(PHYS_SELFTEST)/taps-sources.log 2>&1
 	@test -s $(PHYS_SELFTEST)/taps.toml || { echo "self-test taps: no feed points written"; exit 1; }
-	$(call phys_expect,pass,taps-own-sources,ODB=build/lpm_top/pdn.odb CONFIG=$(PHYS_SELFTEST)/taps.toml \
-	  $(CHECK_OPENROAD) check/taps.tcl)
+	$(call phys_expect,pass,taps-own-sources,ODB=build/lpm_top/pdn.odb LEF=$(PHYS_SELFTEST)/taps.lef \
+	  CONFIG=$(PHYS_SELFTEST)/taps.toml $(CHECK_OPENROAD) check/taps.tcl)
 	@sed '2s/"TopMetal2", /"TopMetal2", 1/' $(PHYS_SELFTEST)/taps.toml > $(PHYS_SELFTEST)/taps_moved.toml
-	$(call phys_expect,fail,taps-moved-source,ODB=build/lpm_top/pdn.odb CONFIG=$(PHYS_SELFTEST)/taps_moved.toml \
-	  $(CHECK_OPENROAD) check/taps.tcl)
-	$(call phys_expect,fail,taps-no-grid,ODB=build/lpm_top/floorplan.odb CONFIG=$(PHYS_SELFTEST)/taps.toml \
-	  $(CHECK_OPENROAD) check/taps.tcl)
+	$(call phys_expect,fail,taps-moved-source,ODB=build/lpm_top/pdn.odb LEF=$(PHYS_SELFTEST)/taps.lef \
+	  CONFIG=$(PHYS_SELFTEST)/taps_moved.toml $(CHECK_OPENROAD) check/taps.tcl)
+	$(call phys_expect,fail,taps-whole-obstruction,ODB=build/lpm_top/pdn.odb LEF=$(PHYS_SELFTEST)/taps_whole.lef \
+	  CONFIG=$(PHYS_SELFTEST)/taps.toml $(CHECK_OPENROAD) check/taps.tcl)
+	$(call phys_expect,fail,taps-no-grid,ODB=build/lpm_top/floorplan.odb LEF=$(PHYS_SELFTEST)/taps.lef \
+	  CONFIG=$(PHYS_SELFTEST)/taps.toml $(CHECK_OPENROAD) check/taps.tcl)
+	@test -s $(TAPS_RELEASE_SOURCES) || { echo "self-test taps-release: $(TAPS_RELEASE_SOURCES) is missing"; exit 1; }
+	@{ echo '[power]'; cat $(TAPS_RELEASE_SOURCES); } > $(PHYS_SELFTEST)/taps_release.toml
+	$(call phys_expect,fail,taps-release,ODB=$(TAPS_RELEASE_ODB) LEF=$(TAPS_RELEASE_LEF) \
+	  CONFIG=$(PHYS_SELFTEST)/taps_release.toml $(CHECK_OPENROAD) check/taps.tcl)
+	@grep -q 'does not touch the south die edge' $(PHYS_SELFTEST)/taps-release.log \
+	  && grep -q 'TopMetal2 of VDD at .* lies within' $(PHYS_SELFTEST)/taps-release.log \
+	  && grep -q 'TopMetal2 obstruction' $(PHYS_SELFTEST)/taps-release.log \
+	  || { echo "self-test taps-release: failed, but not on the edge, the VDD ring and the obstruction"; exit 1; }
 
 # a table whose slow unit differs from sign-off's, and a folder without SPEFs
 selftest-spef-units:
