@@ -67,7 +67,7 @@ def check(layout, top_name=None):
 
 
 def self_test():
-    """Straps of the top's kind pass; a 6 um strap 3 um from its neighbour over 60 um fails."""
+    """Straps and taps of the top's kind pass; a 6 um strap 3 um from its neighbour over 60 um fails."""
     def strap_layout(width, space, run, other=None):
         other = width if other is None else other
         layout = db.Layout()
@@ -78,7 +78,26 @@ def self_test():
         top.shapes(layer).insert(db.DBox(0, width + space, run, width + space + other))
         return layout
 
-    cases = [("4 um straps 5 um apart over 3000 um", strap_layout(4.0, 5.0, 3000.0), 0),
+    def box_layout(boxes):
+        layout = db.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("taps")
+        layer = layout.layer(*TOPMETAL2)
+        for box in boxes:
+            top.shapes(layer).insert(db.DBox(*box))
+        return layout
+
+    # A 10 um VSS tap from the die edge through a 16 um gap in a 4 um VDD ring side, over the
+    # VSS ring side 3 um inside it, beside a 10 um VDD tap, as the top draws them
+    taps = [(0, 1.12, 380.85, 5.12), (396.85, 1.12, 800, 5.12), (0, 8.12, 800, 12.12),
+            (343.85, 0, 353.85, 5.12), (383.85, 0, 393.85, 12.12)]
+    # the same with the ring side 6 um wide, and with a tap running 60 um beside a gap end 3 um off
+    wide_ring = [(0, 1.12, 380.85, 7.12), (396.85, 1.12, 800, 7.12), (383.85, 0, 393.85, 12.12)]
+    long_tap = [(0, 1.12, 380.85, 61.12), (383.85, 0, 393.85, 70)]
+    cases = [("taps through a gap in the ring side", box_layout(taps), 0),
+             ("taps through a gap in a 6 um ring side", box_layout(wide_ring), 0),
+             ("a 10 um tap 3 um from a ring end over 60 um", box_layout(long_tap), 1),
+             ("4 um straps 5 um apart over 3000 um", strap_layout(4.0, 5.0, 3000.0), 0),
              ("6 um straps 5 um apart over 3000 um", strap_layout(6.0, 5.0, 3000.0), 0),
              ("6 um straps 3 um apart over 40 um", strap_layout(6.0, 3.0, 40.0), 0),
              ("6 um straps 3 um apart over 60 um", strap_layout(6.0, 3.0, 60.0), 1),
