@@ -370,15 +370,9 @@ if {[llength [dict get $abstract size]] != 2} {
 # tap table, by edge from the west
 if {[info exists ::env(TABLE_OUT)]} {
   set stream [open $::env(TABLE_OUT) w]
-  puts $stream ".. table written by check/taps.tcl from [file tail $::env(ODB)]"
+  puts $stream ".. csv-table:: Supply taps, written by check/taps.tcl from [file tail $::env(ODB)]"
+  puts $stream "   :header: net, edge, layer, x0 (um), y0 (um), x1 (um), y1 (um)"
   puts $stream ""
-  puts $stream ".. list-table::"
-  puts $stream "   :header-rows: 1"
-  puts $stream ""
-  puts $stream "   * - Net"
-  puts $stream "     - Edge"
-  puts $stream "     - Layer"
-  puts $stream "     - Box (um)"
   foreach row [lsort -command {apply {{a b} {
     if {[lindex $a 0] ne [lindex $b 0]} {
       return [expr {[lindex $a 0] eq "north" ? -1 : 1}]
@@ -386,10 +380,7 @@ if {[info exists ::env(TABLE_OUT)]} {
     return [expr {[lindex $a 1] - [lindex $b 1]}]
   }}} $table] {
     lassign $row side - net_name layer x0 y0 x1 y1
-    puts $stream "   * - $net_name"
-    puts $stream "     - $side"
-    puts $stream "     - $layer"
-    puts $stream [format "     - (%.3f, %.3f) to (%.3f, %.3f)" [um $x0] [um $y0] [um $x1] [um $y1]]
+    puts $stream [format "   %s, %s, %s, %.3f, %.3f, %.3f, %.3f" $net_name $side $layer [um $x0] [um $y0] [um $x1] [um $y1]]
   }
   close $stream
 }

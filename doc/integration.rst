@@ -22,7 +22,7 @@ Hand-off views
    * - LEF
      - ``L.lef``
      -
-     - abstract for placement and routing: outline, signal pins, supply pins or taps and an obstruction over the whole outline on every layer that the level uses
+     - abstract for placement and routing: outline, signal pins, supply pins or taps and an obstruction over the whole outline on every layer that the level uses, open over the top's taps on TopMetal2
    * - Liberty
      - ``L_slow.lib``, ``L_typ.lib``, ``L_fast.lib``
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C, with the SRAMs' views at -55 C)
@@ -90,10 +90,10 @@ Both levels are rectangles with every signal pin on the die edge. The figures be
      - Metal2, Metal4
      - x = 1720.88 to 1756.72 um
    * - north, south
-     - ``VDD_*``, ``VSS_*`` taps
-     - 20
+     - ``VDD``, ``VSS`` taps
+     - 2 pins of 10 ports
      - TopMetal2
-     - on the supply ring, see `Power`_
+     - from the die edge over the supply ring, see `Power`_
 
 .. list-table:: ``lpm_level``, 1679.04 x 740.88 um
    :header-rows: 1
@@ -268,15 +268,37 @@ The block has one supply, VDD at 1.2 V, and VSS. The supply enters at 20 taps on
    * - ring
      - VDD outside, VSS inside, each 4 um wide, 3 um apart and 3 um outside the core. The north and south sides are TopMetal2 and the east and west sides TopMetal1. The core lies 15.36 um inside the die's east and west edges and 15.12 um inside its north and south edges.
    * - taps
-     - 10 x 4 um pins on TopMetal2, centred at one, three, five, seven and nine tenths of their ring side's length, on a 10 nm grid. They are named ``VDD_south_0`` to ``VDD_south_4``, ``VDD_north_0`` to ``VDD_north_4`` and alike for VSS, from west to east.
-   * - VDD tap centres
-     - x = 348.85, 1043.82, 1738.80, 2433.78 and 3128.75 um, at y = 3.12 um (south) and 1856.64 um (north)
-   * - VSS tap centres
-     - x = 354.45, 1046.62, 1738.80, 2430.98 and 3123.15 um, at y = 10.12 um (south) and 1849.64 um (north)
+     - one supply pin per rail, ``VDD`` and ``VSS``, each with ten TopMetal2 ports that run 10 um wide from the die edge over the rail's ring side, five on the north edge and five on the south edge. The VDD taps are centred at one, three, five, seven and nine tenths of the VDD ring side's length, on a 10 nm grid, and every VSS tap lies 40 um east of a VDD tap.
+   * - VSS tap exits
+     - each VSS tap crosses the VDD ring side through a 16 um gap (3 um each side of the tap). Under the gap VDD runs on a TopMetal1 bridge, 5 um wide from the ring side's outer edge and 36 um long, joined to both ends of the cut ring side by ten TopVia2 cuts each. The eastmost bridges run on to 39.49 um, over a VDD TopMetal1 strap that would otherwise end 1.49 um from them. At 15 mA/um against TopMetal2's 16 mA/um, the bridge carries more than the 4 um ring side.
    * - partitions
      - every TopMetal1 supply strap of a partition gets a 5 um TopMetal2 strap of the top, from its row's die edge to the middle of the band
 
-Note that the VSS taps lie on the inner ring side, behind the VDD side on the same layer, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD. The abstract also obstructs TopMetal2 over the whole outline apart from the tap pins, including the 1.12 um between the die edge and the VDD taps. How the chip's grid reaches the VSS taps is not yet settled.
+The abstract has one PIN per rail with its ten PORTs. Its TopMetal2 obstruction leaves each tap open from the die edge to the tap's inner end, with 2 um (the layer's spacing) clear on either side and beyond that end, so a TopMetal2 wire of the chip can reach every tap straight from the edge without crossing the other rail. ``make check-taps`` measures this on the final database and the abstract, and writes the table below. The boxes below come from the power grid stage of the current scripts. Release 1.0's views still have the earlier taps, as pins of their own behind an obstruction over the whole outline, until the top is rebuilt.
+
+.. csv-table:: Supply taps, power grid stage (pdn.odb), written by check/taps.tcl
+   :header: net, edge, layer, x0 (um), y0 (um), x1 (um), y1 (um)
+
+   VDD, north, TopMetal2, 343.850, 1854.640, 353.850, 1859.760
+   VSS, north, TopMetal2, 383.850, 1847.640, 393.850, 1859.760
+   VDD, north, TopMetal2, 1038.820, 1854.640, 1048.820, 1859.760
+   VSS, north, TopMetal2, 1078.820, 1847.640, 1088.820, 1859.760
+   VDD, north, TopMetal2, 1733.800, 1854.640, 1743.800, 1859.760
+   VSS, north, TopMetal2, 1773.800, 1847.640, 1783.800, 1859.760
+   VDD, north, TopMetal2, 2428.780, 1854.640, 2438.780, 1859.760
+   VSS, north, TopMetal2, 2468.780, 1847.640, 2478.780, 1859.760
+   VDD, north, TopMetal2, 3123.750, 1854.640, 3133.750, 1859.760
+   VSS, north, TopMetal2, 3163.750, 1847.640, 3173.750, 1859.760
+   VDD, south, TopMetal2, 343.850, 0.000, 353.850, 5.120
+   VSS, south, TopMetal2, 383.850, 0.000, 393.850, 12.120
+   VDD, south, TopMetal2, 1038.820, 0.000, 1048.820, 5.120
+   VSS, south, TopMetal2, 1078.820, 0.000, 1088.820, 12.120
+   VDD, south, TopMetal2, 1733.800, 0.000, 1743.800, 5.120
+   VSS, south, TopMetal2, 1773.800, 0.000, 1783.800, 12.120
+   VDD, south, TopMetal2, 2428.780, 0.000, 2438.780, 5.120
+   VSS, south, TopMetal2, 2468.780, 0.000, 2478.780, 12.120
+   VDD, south, TopMetal2, 3123.750, 0.000, 3133.750, 5.120
+   VSS, south, TopMetal2, 3163.750, 0.000, 3173.750, 12.120
 
 .. list-table:: Power and static drop at sign-off, run 018 (workload's peak window, typical corner)
    :header-rows: 1
@@ -299,7 +321,7 @@ The top's sign-off counts each partition as a load of the power that the partiti
 Routing layers
 --------------
 
-The top leaves no layer free over its die. Its abstract obstructs Metal1 to TopMetal2, the kit's last metal, over the whole outline, so chip wires route around the block. The partition leaves TopMetal2 free, and the top puts its supply straps there.
+The top leaves no layer free over its die. Its abstract obstructs Metal1 to TopMetal2, the kit's last metal, over the whole outline apart from the tap openings on TopMetal2, so chip wires route around the block. The partition leaves TopMetal2 free, and the top puts its supply straps there.
 
 .. list-table::
    :header-rows: 1
