@@ -164,8 +164,16 @@ PARTITION_VIEWS := build/lpm_level/views/lpm_level.lef build/lpm_level/views/lpm
     build/lpm_level/views/lpm_level_$(corner).spef)
 
 build/lpm_level/stamps/views: build/lpm_level/final.odb build/lpm_level/final.v $(PARTITION_TCL) \
-    flow/lpm_level/views.tcl constraints/lpm_level/func.sdc FORCE
+    flow/lpm_level/views.tcl flow/lef_antenna.py constraints/lpm_level/func.sdc FORCE
 	$(stamp)
+
+# antenna figures of every signal pin, written into the abstract from the final database
+LEF_ANTENNA = $(OPENROAD) -python -no_init -no_splash -exit -threads 1 flow/lef_antenna.py
+define lef_antenna
+	@echo "$(1): views antenna"
+	@$(LEF_ANTENNA) --odb build/$(1)/final.odb --lef build/$(1)/views/$(1).lef \
+	  > build/$(1)/logs/views_antenna.log 2>&1 || { tail -n 30 build/$(1)/logs/views_antenna.log; exit 1; }
+endef
 
 $(PARTITION_VIEWS) &: build/lpm_level/stamps/views
 	@mkdir -p build/lpm_level/logs
@@ -175,6 +183,7 @@ $(PARTITION_VIEWS) &: build/lpm_level/stamps/views
 	    > build/lpm_level/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 30 build/lpm_level/logs/views_$$corner.log; exit 1; }; \
 	done
+	$(call lef_antenna,lpm_level)
 	@# the netlist and SDC are copied with their sources' dates
 	@touch $(PARTITION_VIEWS)
 

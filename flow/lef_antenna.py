@@ -152,6 +152,8 @@ def check(lef_lines, path, expected):
         failures.append(f"pin {name} of {path} is not a signal pin of the database")
     for name in sorted(set(pins) & set(expected)):
         pin = pins[name]
+        if expected[name] is None:
+            continue
         if pin["direction"] not in REQUIRED:
             failures.append(f"pin {name} has direction {pin['direction']}")
             continue
@@ -173,10 +175,10 @@ def annotate(lef_lines, expected):
             current = words[1]
         elif words[:2] == ["END", current]:
             current = None
-        if current in expected and words[:1] and words[0].startswith("ANTENNA"):
+        if expected.get(current) is not None and words[:1] and words[0].startswith("ANTENNA"):
             continue
         output.append(line)
-        if current in expected and words[:1] == ["USE"]:
+        if expected.get(current) is not None and words[:1] == ["USE"]:
             output.extend(text + "\n" for text in expected[current])
     return output
 
@@ -211,6 +213,7 @@ def main():
         try:
             expected[bterm.getName()] = pin_figures(bterm, dbu)
         except Failure as error:
+            expected[bterm.getName()] = None
             failures.append(str(error))
 
     path = args.lef
@@ -219,9 +222,10 @@ def main():
         path = args.out or args.lef
     failures += check(lef_lines, path, expected)
     if failures:
+        print(f"FAIL {len(failures)} of {len(expected)} signal pins of {macro} without correct antenna figures:")
         for failure in failures:
             print(f"FAIL {failure}")
-        raise Failure(f"{len(failures)} of {len(expected)} signal pins of {macro} without correct antenna figures")
+        sys.exit(1)
 
     if not args.check:
         temporary = f"{path}.antenna"

@@ -57,7 +57,7 @@ TOP_VIEWS := build/lpm_top/views/lpm_top.lef build/lpm_top/views/lpm_top.v \
     build/lpm_top/views/lpm_top_$(corner).spef)
 
 build/lpm_top/stamps/views: build/lpm_top/final.odb build/lpm_top/final.v $(TOP_TCL) $(TOP_SDC) \
-    flow/lpm_top/views.tcl FORCE
+    flow/lpm_top/views.tcl flow/lef_antenna.py FORCE
 	$(stamp)
 
 $(TOP_VIEWS) &: build/lpm_top/stamps/views
@@ -68,6 +68,7 @@ $(TOP_VIEWS) &: build/lpm_top/stamps/views
 	    > build/lpm_top/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 30 build/lpm_top/logs/views_$$corner.log; exit 1; }; \
 	done
+	$(call lef_antenna,lpm_top)
 	@# the netlist and SDC are copied with their sources' dates
 	@touch $(TOP_VIEWS)
 

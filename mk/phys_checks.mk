@@ -134,7 +134,7 @@ define phys_expect
 endef
 
 .PHONY: phys-checks-self-test selftest-flat selftest-util selftest-em selftest-clock-width selftest-tm2 \
-  selftest-taps selftest-spef-units selftest-power-report
+  selftest-taps selftest-spef-units selftest-power-report selftest-lef-antenna
 
 $(PHYS_SELFTEST)/out/%/parasitics/slow_1p08V_125C.spef: FORCE
 	@mkdir -p $(PHYS_SELFTEST)
@@ -232,5 +232,36 @@ selftest-power-report:
 	$(call phys_expect,fail,power-report-changed,$(POWER_REPORT) --level lpm_level --signoff $(POWER_SELFTEST)/changed \
 	  --em $(POWER_CASES)/em-lpm_level.rpt --out $(POWER_SELFTEST)/changed.rst)
 
+# The partition's abstract from the views stage gets its antenna figures, which the check must
+# pass, and a second write must leave it byte for byte the same. Copies without one pin's
+# figures, without one pin, or with one changed figure must fail and name the pin.
+ANTENNA_SELFTEST := $(PHYS_SELFTEST)/lef-antenna
+ANTENNA_LEVEL := --odb build/lpm_level/final.odb --lef $(ANTENNA_SELFTEST)
+selftest-lef-antenna:
+	@rm -rf $(ANTENNA_SELFTEST) && mkdir -p $(ANTENNA_SELFTEST)
+	@cp build/lpm_level/views/lpm_level.lef $(ANTENNA_SELFTEST)/written.lef
+	$(call phys_expect,pass,lef-antenna-write,$(LEF_ANTENNA) $(ANTENNA_LEVEL)/written.lef)
+	$(call phys_expect,pass,lef-antenna-intact,$(LEF_ANTENNA) --check $(ANTENNA_LEVEL)/written.lef)
+	@cp $(ANTENNA_SELFTEST)/written.lef $(ANTENNA_SELFTEST)/rewritten.lef
+	$(call phys_expect,pass,lef-antenna-rewrite,$(LEF_ANTENNA) $(ANTENNA_LEVEL)/rewritten.lef)
+	@cmp $(ANTENNA_SELFTEST)/written.lef $(ANTENNA_SELFTEST)/rewritten.lef \
+	  || { echo "self-test lef-antenna-rewrite: a second write changed the LEF"; exit 1; }
+	@sed '/^  PIN in_key\[0\]$$/,/^  END in_key\[0\]$$/{/ANTENNA/d}' $(ANTENNA_SELFTEST)/written.lef \
+	  > $(ANTENNA_SELFTEST)/stripped.lef
+	$(call phys_expect,fail,lef-antenna-stripped,$(LEF_ANTENNA) --check $(ANTENNA_LEVEL)/stripped.lef)
+	@grep -q '^FAIL pin in_key\[0\] (input) has no ' $(PHYS_SELFTEST)/lef-antenna-stripped.log \
+	  || { echo "self-test lef-antenna-stripped: in_key[0] is not named"; exit 1; }
+	@sed '/^  PIN out_key\[0\]$$/,/^  END out_key\[0\]$$/d' $(ANTENNA_SELFTEST)/written.lef \
+	  > $(ANTENNA_SELFTEST)/missing.lef
+	$(call phys_expect,fail,lef-antenna-missing-pin,$(LEF_ANTENNA) --check $(ANTENNA_LEVEL)/missing.lef)
+	@grep -q '^FAIL pin out_key\[0\] is in the database' $(PHYS_SELFTEST)/lef-antenna-missing-pin.log \
+	  || { echo "self-test lef-antenna-missing-pin: out_key[0] is not named"; exit 1; }
+	@sed '/^  PIN clk$$/,/^  END clk$$/s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 0.2/' \
+	  $(ANTENNA_SELFTEST)/written.lef > $(ANTENNA_SELFTEST)/changed.lef
+	$(call phys_expect,fail,lef-antenna-changed,$(LEF_ANTENNA) --check $(ANTENNA_LEVEL)/changed.lef)
+	@grep -q '^FAIL pin clk has figures other' $(PHYS_SELFTEST)/lef-antenna-changed.log \
+	  || { echo "self-test lef-antenna-changed: clk is not named"; exit 1; }
+	$(call phys_expect,fail,lef-antenna-no-lef,$(LEF_ANTENNA) --check $(ANTENNA_LEVEL)/none.lef)
+
 phys-checks-self-test: selftest-util selftest-em selftest-clock-width selftest-tm2 selftest-taps selftest-flat \
-  selftest-spef-units selftest-power-report
+  selftest-spef-units selftest-power-report selftest-lef-antenna
