@@ -46,6 +46,36 @@ Hand-off views
 
 Each corner's SPEF is the same extraction, written with that corner's capacitance unit: 1.12 pF at the slow corner, 1 at the typical one and 0.88 at the fast one. The Liberty views model mode ``func`` only, so the chip times ``shift`` and ``bist`` with the block's netlist, SPEF and SDC. The SDC files set the port delays from the mean clock arrival at the block's port registers, which they take from the sign-off command's helper (``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival``). A tool without that helper must state the same delays from the arrivals given under `Port timing`_.
 
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of both LEFs carries the antenna figures of the level's own layout on the pin's net, in um2, so that the chip's router and antenna checker can protect nets that cross the block's edge. ``make views-L`` writes them from the level's final database into the abstract from ``write_abstract_lef``, with ``flow/lef_antenna.py``, and the same script with ``--check`` compares a LEF with the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - sum over the pin's net inside the level
+     - rounding to 0.0001 um2
+   * - ``ANTENNAPARTIALMETALAREA`` a ``LAYER`` metal
+     - area of the routed wires, via pads and pin shapes on that metal layer, overlaps counted once
+     - up
+   * - ``ANTENNAPARTIALCUTAREA`` a ``LAYER`` cut
+     - area of the via cuts on that cut layer
+     - up
+   * - ``ANTENNADIFFAREA`` a ``LAYER`` pin layer
+     - ``ANTENNADIFFAREA`` of every cell pin on the net, which counts the drivers, tie cells and antenna diodes
+     - down
+   * - ``ANTENNAGATEAREA`` a ``LAYER`` pin layer, under ``ANTENNAMODEL OXIDE1``
+     - ``ANTENNAGATEAREA`` of every input pin on the net, of the kit's cells, the SRAMs and any partition, as the LEFs read into the database state them
+     - down
+
+Metal and cut areas are rounded up and gate and diffusion areas down, so that a ratio computed from the figures is never below the true one. The figures cover one net only, up to the first cell, and leave out the metal inside the SRAMs and partitions.
+
+Every signal pin has at least one ``ANTENNAPARTIALMETALAREA``. Every input has an ``ANTENNAGATEAREA`` and every output an ``ANTENNADIFFAREA``. An input whose net reaches no cell gets ``ANTENNAGATEAREA 0``, as the top's unused ``apb_paddr[1:0]`` and ``host_data[59:57]`` do. A gate area on an output or a diffusion area on an input is written only where the net has one, for example where an input has a diode. A tie cell is a driver, so the partition's ``out_key[5:0]`` carry its diffusion area. A signal pin without figures is one that lacks a figure that these rules require. The script fails and names the pin for such a pin, for one whose figures differ from the database, for a pin that only one of the LEF and the database holds, and for a net that reaches an input pin whose LEF states no gate area.
+
+The top's figures take the partition's pins from the partition's LEF as the top's database holds it, and that LEF is an input of the top's flow, so new partition figures rebuild the top from scan insertion. In the release 1.0 top the partition's abstract had no figures, but no signal pin of the top reaches a partition pin, so the top's figures are complete.
+
 Outline and pins
 ----------------
 
