@@ -1,6 +1,5 @@
 import argparse
 import os
-import re
 import sys
 import time
 from decimal import Decimal, ROUND_CEILING, ROUND_FLOOR
@@ -128,7 +127,7 @@ def read_pins(lef_lines, path):
                 raise Failure(f"{path}:{number}: a second MACRO")
             macro = words[1]
         elif words[:1] == ["PIN"]:
-            current = {"name": words[1], "line": number, "direction": None, "use": "SIGNAL", "antenna": []}
+            current = {"name": words[1], "direction": None, "use": "SIGNAL", "antenna": []}
             pins[words[1]] = current
         elif current is not None and words[:2] == ["END", current["name"]]:
             current = None
@@ -160,7 +159,7 @@ def check(lef_lines, path, expected):
         statements = [line.split()[0] for line in pin["antenna"]]
         missing = [item for item in REQUIRED[pin["direction"]] if item not in statements]
         if missing:
-            failures.append(f"pin {name} ({pin['direction'].lower()}) has no {' or '.join(missing)}")
+            failures.append(f"pin {name} ({pin['direction'].lower()}) has no {', '.join(missing)}")
         elif pin["antenna"] != expected[name]:
             failures.append(f"pin {name} has figures other than the database's")
     return failures
