@@ -188,9 +188,11 @@ $(PARTITION_VIEWS) &: build/lpm_level/stamps/views
 	@mkdir -p build/lpm_level/logs
 	@for corner in slow typ fast; do \
 	  echo "lpm_level: views $$corner"; \
+	  start=$$(date +%s); \
 	  CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lpm_level/views.tcl \
 	    > build/lpm_level/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 30 build/lpm_level/logs/views_$$corner.log; exit 1; }; \
+	  $(call step_time,lpm_level,views_$$corner); \
 	done
 	$(call lef_antenna,lpm_level)
 	@# the netlist and SDC are copied with their sources' dates

@@ -31,11 +31,10 @@ $(foreach level,$(LEVELS),$(eval $(call extra_drc_rules,$(level))))
 extra-drc: extra-drc-lpm_level extra-drc-lpm_top
 
 # The kit's antenna deck counts a diode that only a higher metal joins as protecting the lower
-# layers, and sign-off's antenna check reads the partition as an abstract without antenna areas,
-# so a top wire into a partition gate is judged by neither. This copy of the deck, made at run
-# time, takes a diode into account only on the layers at and above the one that reaches it, and
-# runs on the top's GDS with the partition inside. Markers are counted by rule, and the target
-# fails on any marker.
+# layers, and sign-off's antenna check sees a macro's pins only through the figures of its LEF.
+# This copy of the deck, made at run time, takes a diode into account only on the layers at and
+# above the one that reaches it, and runs on each level's GDS, the top's with the partition
+# inside. Markers are counted by rule, and the target fails on any marker.
 # The deck reads a relative report path from the input's folder, and exits 0 when it cannot
 # write the report, so the paths are absolute and the count fails on a missing report.
 

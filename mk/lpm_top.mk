@@ -66,9 +66,11 @@ $(TOP_VIEWS) &: build/lpm_top/stamps/views
 	@mkdir -p build/lpm_top/logs
 	@for corner in slow typ fast; do \
 	  echo "lpm_top: views $$corner"; \
+	  start=$$(date +%s); \
 	  CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lpm_top/views.tcl \
 	    > build/lpm_top/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 30 build/lpm_top/logs/views_$$corner.log; exit 1; }; \
+	  $(call step_time,lpm_top,views_$$corner); \
 	done
 	$(call lef_antenna,lpm_top)
 	@# the netlist and SDC are copied with their sources' dates
