@@ -209,7 +209,7 @@ Top
 
 The top is 3.478 x 1.860 mm in the current floorplan (3.42 x 1.74 mm in the plan, with 700 um partitions), 6,467,600 um\ :sup:`2` against the outline goal of 6,545,000 um\ :sup:`2`. The partitions stand in two rows of two on either side of a central band 302.4 um high (80 rows), which holds the top's logic at about half of its free area. The north row holds ``u_level2`` (west) and ``u_level3`` (east), placed R0 with their south-edge control pins facing the band. The south row holds ``u_level5`` (west) and ``u_level4`` (east), placed R180. Their control pins then face the band as well, and their ``in_`` pins are on the east side. The width is 2 × 1679.04 um of partitions, one 39.84 um centre channel and two 39.84 um margins, 3477.6 um. The height is 2 × 740.88 um of partitions, the 302.4 um band and two 37.8 um margins, 1859.76 um.
 
-In front of each partition's control-pin field the top places no cell within five rows (18.9 um) of the partition's edge, over the field and 10 um beyond it on each side. The top's wires then reach the field's pins straight on their tracks. The branch buffers that drive the ``wr_`` broadcast into each partition and the antenna diodes at its inputs stand one row beyond that strip. The top's clock pins stand apart, with 2 um clear on each side: ``clk`` at the middle of the centre channel's north end on Metal4, and ``pclk`` at the middle of the band's west edge on Metal3. The 69 north pins (``host_valid``, ``host_data``, ``host_ready`` and ``rst_n``) take every track of the centre channel outside the clock pin's clear strip, 0.48 um apart, alternately on Metal2 and Metal4. Each vertical layer then carries at most 35 of them down the channel, at twice the track pitch.
+In front of each partition's control-pin field the top places no cell within five rows (18.9 um) of the partition's edge, over the field and 10 um beyond it on each side. The top's wires then reach the field's pins straight on their tracks. The branch buffers that drive the ``wr_`` broadcast into each partition stand one row beyond that strip. The partition's LEF gives each pin's gate, diffusion and own metal area, so the top's antenna check judges the top's wires into the partition, and the top places a diode at a partition input only where that check asks for one. The top's clock pins stand apart, with 2 um clear on each side: ``clk`` at the middle of the centre channel's north end on Metal4, and ``pclk`` at the middle of the band's west edge on Metal3. The 69 north pins (``host_valid``, ``host_data``, ``host_ready`` and ``rst_n``) take every track of the centre channel outside the clock pin's clear strip, 0.48 um apart, alternately on Metal2 and Metal4. Each vertical layer then carries at most 35 of them down the channel, at twice the track pitch.
 
 The lookup follows the rows. It leaves the root table at the band's west end, runs up the west margin into ``u_level2``, east across the centre channel into ``u_level3``, down the east margin into ``u_level4``, west across the centre channel into ``u_level5`` and out of its west side. The result bus then runs up the west margin and east along the band to the next-hop table at the band's east end, and ``res_`` leaves on the east edge. The walker and the fence table sit at the band's centre, where the ``wr_`` broadcast and the fence requests reach all four partitions over similar distances. The BIST controller and the APB registers sit near the band's west end, beside the ``apb_`` pins. The lookup bus between levels is 75 bits wide, and a 40 um margin offers about 83 tracks on each of Metal2 and Metal4.
 
@@ -218,7 +218,7 @@ The band's height is set by the 191 um next-hop macro with standard-cell rows be
 Power grid
 ~~~~~~~~~~
 
-There is one supply, VDD at 1.2 V, with VSS. The partition's grid uses Metal5 horizontally and TopMetal1 vertically. Its Metal5 straps cross every bank's Metal4 supply pins, and its supply pins are on TopMetal1. The top adds TopMetal2 straps, which carry power only and join the partitions' TopMetal1 pins, and a grid of the top's in the band and channels. The supply enters at five taps per rail on the north edge and five on the south edge, evenly spaced, on TopMetal2. TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart (the kit's rule TM2.bR), in straps and rings alike. The drop and current limits are derived under `IR drop`_ and `Electromigration`_.
+There is one supply, VDD at 1.2 V, with VSS. The partition's grid uses Metal5 horizontally and TopMetal1 vertically. Its Metal5 straps cross every bank's Metal4 supply pins, and its supply pins are on TopMetal1. The top adds TopMetal2 straps, which carry power only and join the partitions' TopMetal1 pins, and a grid of the top's in the band and channels. The supply enters at five taps per rail on the north edge and five on the south edge, evenly spaced, on TopMetal2. Each tap touches its die edge, and the two rails are one pin each in the top's LEF, with the taps as its ports. The VSS taps leave through gaps in the VDD ring side, under which TopMetal1 bridges carry VDD, so that every tap reaches the edge on TopMetal2 without crossing the other rail. TopMetal2 lines wider than 5 um that run side by side for more than 50 um are kept 5 um apart (the kit's rule TM2.bR), in straps and rings alike. The drop and current limits are derived under `IR drop`_ and `Electromigration`_.
 
 Clocking
 --------
@@ -385,7 +385,7 @@ Each report gives the power of the peak window from sign-off's power check, and 
 
 The script writes no report, and fails, when a file, check, item or note that it reads is missing or cannot be parsed, or when the current files have changed since the em report was written. It writes the report and fails when a figure is over its limit or a condition above is not met.
 
-Some parts of the figures are estimates or are not judged. Power is computed at the typical corner, so leakage is that of 25 C. The SRAMs' currents are their Liberty models' access energies, drawn at their supply pins, and nothing inside a macro is solved. In the partition's own run its TopMetal1 pins are the ideal supply. At the top they are pin shapes inside the partition's abstract, which check/em.py does not judge, so the current density of the partition's TopMetal1 straps is judged at neither level.
+Some parts of the figures are estimates or are not judged. Power is computed at the typical corner, so leakage is that of 25 C. The SRAMs' currents are their Liberty models' access energies, drawn at their supply pins, and nothing inside a macro is solved. The partition's own run is fed where the top's TopVia2 arrays land on its TopMetal1 pins, one point at the centre of each array (22 per rail, check/partition_feed.py), so its drop and current files hold the TopMetal1 straps, and check/em.py judges them. Each array covers its pin from end to end, so a point at its middle draws the pin's current through half the pin, and the strap figures are an upper bound.
 
 Window depth and cells
 ~~~~~~~~~~~~~~~~~~~~~~
