@@ -137,3 +137,43 @@ The fence table's second request register (after RTL freeze, for the top's setup
      - low
      - Documented in "Sancerre-LPM interface", Fences, as intended: the rewrite clears the bit and the request sets it again in the same cycle.
      - none
+
+Release 1.0 hand-off
+--------------------
+
+Release 1.0's hand-off views and sign-off records were read as chip integration would use them. Each finding below was changed at its cause in release 1.1, and none changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - cover
+   * - HR-1
+     - The strict copy of the kit's antenna deck marks eight nets over the cumulative ratio of 200 on the release GDS, at up to 253.3, where check_antennas passes them: SRAM inputs whose metal inside the macro it leaves out, a partition-input diode that the top's timing repair left behind a buffer, and two nets at the limit.
+     - high
+     - Fixed. The ECO stages put a diode beside every gate pin within 5% of the limit, with a macro pin's own LEF metal added.
+     - ``make antenna-strict-<level>`` in ``make phys-checks``
+   * - HR-2
+     - Neither LEF has antenna figures on its pins, so the top's antenna check cannot judge its wires into the partitions, and the chip's router has no figures for the top's own pins. The top placed a diode beside every partition input by habit (744 in release 1.0).
+     - medium
+     - Fixed. ``make views-<level>`` writes each pin's gate, diffusion and per-layer metal and cut areas from the final database (flow/lef_antenna.py, "Sancerre-LPM integration notes", Antenna figures). The top's antenna repair now places a diode at a partition input only where its check asks for one.
+     - ``flow/lef_antenna.py --check``, ``make selftest-lef-antenna``
+   * - HR-3
+     - The top's 20 taps are pins of their own, none touches the die edge, the VSS taps lie behind the VDD ring side on TopMetal2, and the LEF obstructs TopMetal2 over the whole outline, so no chip wire can reach a tap.
+     - high
+     - Fixed. One pin per rail with ten ports, each tap drawn to its die edge, the VSS taps through gaps in the VDD ring side with TopMetal1 bridges under them, and the LEF's TopMetal2 obstruction open over every tap.
+     - ``make check-taps`` on the final database and LEF, ``make selftest-taps`` (fails on release 1.0's views)
+   * - HR-4
+     - The partition's sign-off feeds its TopMetal1 pins as ideal supplies and the top's IR solution stops at them, so neither level's drop holds the TopMetal1 straps and no electromigration figure judges their current.
+     - medium
+     - Fixed. The partition's sign-off is fed at the top's TopVia2 landings on its pins, 22 points per rail, so its drop and current files hold the straps.
+     - ``make check-partition-feed``, ``make check-em-lpm_level``, supply reports
+   * - HR-5
+     - The partition's ECO stage let repair_design pick the two smallest buffers for nets whose wire it cannot see (EST-0027), which the top's stage no longer allowed.
+     - low
+     - Fixed. Both stages leave the two smallest buffers and the delay cells out of slew, capacitance and setup repair, and give the delay cells back to hold repair.
+     - flow report of each ECO stage, sign-off timing
