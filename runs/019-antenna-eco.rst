@@ -47,7 +47,9 @@ folder has no locked limits beside it.
 Top
 ---
 
-The partition's three Liberty views changed, so the top ran again from scan insertion. When
-this record was written the top was in detailed routing, and its sign-off, the project's checks
-and the strict deck on the top's GDS had not run. The top's figures are not known, and the
-pending row ``lpm_top-antenna-strict`` stays.
+The partition's three Liberty views changed, so the top ran again from scan insertion. Its
+detailed routing was stopped by the end of the machine's session, restarted from the global
+route, and stopped again in its first pass to leave the machine to release 1.1's run. The top's
+sign-off, the project's checks and the strict deck on the top's GDS never ran on this build, so
+the top's figures of run 019 are not known. Release 1.1's run (runs/021-release.rst) took the
+top through the ECO stages.
