@@ -27,7 +27,7 @@ global route stage no longer placed the habitual partition-input diodes.
      - 68 violations, 37 diodes
      - 74 violations, 48 diodes in two rounds
    * - diodes on partition input nets after antenna repair
-     - 744 or more
+     - the 744 placed before, and those of antenna repair (not counted)
      - 2
    * - setup / hold after the second repair
      - +0.321 / +0.057 ns
