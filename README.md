@@ -56,12 +56,14 @@ The flow needs the installed tools and the IHP SG13G2 kit in `$PDK_ROOT`. Nothin
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model self-test, test cases reproduced, the bench's SRAM model against the kit's models, the supply reports' self-test, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on the top, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
-| `make signoff` | every level to GDS and views, `signoff run` on each (the partition's beside the top's flow), then the project's own simulation and physical checks; every step runs, each verdict is printed, and the flow stages' and sign-off runs' wall times go to build/stage_times.csv |
+| `make signoff` | every level to GDS and views, `signoff run` on each (the partition's beside the top's flow), then the project's own simulation and physical checks; every step runs, each verdict is printed, and the wall time of every step (synthesis, each OpenROAD stage, GDS, each corner's views, each sign-off run and each own check) goes to build/stage_times.csv |
 | `make handoff` | both levels' GDS, LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, with a manifest, into build/handoff ("Sancerre-LPM integration notes", Hand-off views) |
 | `make <stage>-<level>` | one stage and those before it: `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views` |
-| `make sim-checks`, `make phys-checks` | the project's own checks on the final build (scan shift, four-state reset, SRAM model, counters, BIST on the final netlists; flat timing, skew, utilization, electromigration, clock trunks, TopMetal2 spacing, taps, SPEF units, supply reports, the strict antenna deck on the top's GDS) |
+| `make sim-checks`, `make phys-checks` | the project's own checks on the final build (scan shift, four-state reset, SRAM model, counters, BIST on the final netlists; flat timing, skew, utilization, electromigration, clock trunks, TopMetal2 spacing, taps on the final database and LEF, SPEF units, the partition's feed points against the top's database, supply reports, the strict antenna deck on both levels' GDS) |
+| `make phys-checks-self-test` | each physical check on inputs that it must reject and on some that it must accept |
 | `make extra-drc-<level>` | the kit's extra DRC rules on a level's final GDS, into build/extra-drc |
 | `make antenna-strict-<level>` | the kit's antenna deck, in a copy that counts a diode only from the layer that joins it, on a level's final GDS; markers counted by rule, into build/extra-drc |
+| `make picture-lpm_top` | the picture above, from the top's GDS with the partitions' and macros' own layout (flow/layout_picture.py) |
 | `make model` | both Murphi models, about seven minutes, outside CI |
 
 Build outputs go to build/, which is never committed. A stage runs again when the content of one of its inputs changes.
