@@ -1,7 +1,7 @@
 Hand-off changes: trials before release 1.1
 ===========================================
 
-Run 020 is three trials of the flow at commits a40e381 to 5b87a36, on copies of earlier builds, to
+Run 020 is three trials of the flow at commits a40e381 (partition) and 615406d (top), on copies of earlier builds, to
 see the changed stages run before release 1.1's clean run. None of them ran sign-off, and none is
 a clean-checkout run.
 

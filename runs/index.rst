@@ -986,3 +986,83 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - 0 markers
      -  
+   * - 020-handoff-trials
+     - 615406d
+     - lpm_top
+     - global route, after repair, partition LEF with antenna figures
+     - +0.316
+     - 0.00
+     - +0.060
+     - 0
+     -  
+     - 397,058
+   * - 020-handoff-trials
+     - 615406d
+     - lpm_top
+     - ECO stage on run 018's routed top, final database extracted
+     - +0.110
+     - 0.00
+     - +0.072
+     -  
+     - 0 markers
+     -  
+   * - 021-release-candidate
+     - 5b87a36
+     - lpm_level
+     - global route, after repair
+     - +0.237
+     - 0.00
+     - +0.147
+     - 0
+     -  
+     - 376,102
+   * - 021-release-candidate
+     - 5b87a36
+     - lpm_level
+     - ECO stage, final database extracted
+     - +0.099
+     - 0.00
+     - +0.049
+     -  
+     - 0 markers
+     -  
+   * - 021-release-candidate
+     - 5b87a36
+     - lpm_level
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +0.149
+     -  
+     - +0.049
+     -  
+     - drc, routing, LVS clean
+     - 376,693
+   * - 021-release-candidate
+     - 5b87a36
+     - lpm_top
+     - global route, after repair
+     - +0.327
+     - 0.00
+     - +0.051
+     - 0
+     -  
+     - 397,085
+   * - 021-release-candidate
+     - 5b87a36
+     - lpm_top
+     - ECO stage, final database extracted
+     - +0.300
+     - 0.00
+     - +0.067
+     -  
+     - 0 markers
+     -  
+   * - 021-release-candidate
+     - 5b87a36
+     - lpm_top
+     - make signoff from a clean checkout: SIGNOFF FAIL on the record check alone
+     - +0.300
+     -  
+     - +0.082
+     -  
+     - drc, routing, LVS clean
+     - 398,018

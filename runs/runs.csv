@@ -109,3 +109,11 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 019-antenna-eco,4ada94b,lpm_level,eco_final_extracted,0.121,0.00,0.049,,0,
 019-antenna-eco,4ada94b,lpm_level,signoff_pass,0.170,,0.049,,0,376688
 019-antenna-eco,4ada94b,lpm_level,antenna_strict_deck,,,,,0,
+020-handoff-trials,615406d,lpm_top,grt_repaired,0.316,0.00,0.060,0,,397058
+020-handoff-trials,615406d,lpm_top,eco_final_extracted,0.110,0.00,0.072,,0,
+021-release-candidate,5b87a36,lpm_level,grt_repaired,0.237,0.00,0.147,0,,376102
+021-release-candidate,5b87a36,lpm_level,eco_final_extracted,0.099,0.00,0.049,,0,
+021-release-candidate,5b87a36,lpm_level,signoff_pass,0.149,,0.049,,0,376693
+021-release-candidate,5b87a36,lpm_top,grt_repaired,0.327,0.00,0.051,0,,397085
+021-release-candidate,5b87a36,lpm_top,eco_final_extracted,0.300,0.00,0.067,,0,
+021-release-candidate,5b87a36,lpm_top,signoff_fail_record,0.300,,0.082,,0,398018

@@ -1,0 +1,96 @@
+Release 1.1 candidate: make signoff from a clean clone of 5b87a36
+=================================================================
+
+Run 021 is ``make signoff THREADS=10 LEVEL_SIGNOFF_JOBS=5`` from a fresh clone of commit 5b87a36
+into an empty build folder, with the locked limits beside the clone's folder, alone on the
+15-core machine. It started at 13:24 UTC. The commit carries the hand-off changes: antenna figures
+in both LEFs, no habitual diodes at the partition's inputs, the ECO stages' buffer rule at both
+levels, the reachable supply taps, and the partition's sign-off fed at the top's via landings.
+The flow stages up to the partition's routing have the same inputs as release 1.0's, and gave
+the same router counts pass for pass.
+
+Sign-off
+--------
+
+The partition passed, with the lock check passing for the first time in a release run. The top
+passed every check except the record check, which holds a run's main figures to runs/signoff.csv
+within 2%. That file still held release 1.0's figures, and two moved:
+
+::
+
+    FAIL  record       17 of 19 items passed, 0 s
+            fail excepted_endpoints: 4406, recorded as 4412 (within 0.02)
+            fail setup_slack_ns: 0.29981, recorded as 0.10935 (within 0.174)
+    SIGNOFF FAIL lpm_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The record was not renewed ahead of the run, so run 021 is not a release. The next step is to
+renew runs/signoff.csv from this build (``make signoff-lpm_top SIGNOFF_ARGS=--record``), commit
+it, and run ``make signoff`` again from a clean clone of that commit. The six fewer excepted
+endpoints (and three fewer timed endpoints) were not traced to their cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 018 (release 1.0)
+     - run 021
+   * - partition verdict
+     - SIGNOFF PASS, 29 passed, lock N/A
+     - SIGNOFF PASS, 30 passed, lock passed
+   * - partition setup / hold
+     - +0.187 / +0.049 ns
+     - +0.149 / +0.049 ns
+   * - partition placed cells, cell area
+     - 16,716, 376,546 um2
+     - 16,742, 376,693 um2
+   * - partition drop (VDD)
+     - 0.064%, pins fed as ideal supplies
+     - 0.077% (0.922 mV), fed at 22 points per rail
+   * - top verdict
+     - SIGNOFF PASS, 30 passed, lock N/A
+     - SIGNOFF FAIL on record only, 30 passed, lock passed
+   * - top setup / hold
+     - +0.109 / +0.081 ns
+     - +0.300 / +0.082 ns
+   * - top placed cells, cell area
+     - 25,197, 402,078 um2
+     - 24,478, 398,018 um2
+   * - top power, drop (VDD)
+     - 130.05 mW, 0.533%
+     - 130.02 mW, 0.513%
+   * - top antenna check
+     - passed, partition inputs not checked (no gate areas in its LEF)
+     - passed, partition inputs checked
+   * - lookups per kcycle, without and during a rebuild
+     - 1000 and 981
+     - 1000 and 981
+
+The top's setup slack rose by 0.19 ns. Its global route stage placed 147 diodes at gates that the
+partitions drive and none at partition inputs (release 1.0: 744 there), and its antenna repair then
+put none on a partition input net. The partitions' input nets thus lost 744 diodes of 1.1 fF
+each (0.83 pF in all), which may account for part of the gain. The worst path was not compared
+with release 1.0's. The ECO stage's antenna margin found 12 gate pins at or over 190 at the top and 26 in the
+partition, and both ECO stages ended with 0 router markers, 0 clock-spacing misses and 0 antenna
+violations. The flow's final report read +0.300 / +0.067 ns at the top and +0.099 / +0.049 ns in
+the partition.
+
+The sign-off outputs are runs/021-lpm_level-signoff.txt and runs/021-lpm_top-signoff.txt, with
+the folder of the build shortened to build/.
+
+Stage times
+-----------
+
+build/stage_times.csv (runs/021-stage-times.csv) now times synthesis, GDS, each corner's views and
+each own check beside the OpenROAD stages and sign-off runs. The step that writes the antenna
+figures into the LEFs is not timed (about 2 s a level). The partition's detailed route took 80 min
+(86 min at 8 threads in run 018), the top's 50 min, and the ECO stages 30 and 38 min.
+
+Own checks
+----------
+
+The simulation checks that had finished at this record all passed: counters, SRAM model, the
+four-state reset on the RTL and on both final netlists, and scan shift on both final netlists.
+The BIST netlist simulation and the physical checks (flat timing, skew, utilization,
+electromigration, clock trunks, TopMetal2 spacing, taps, SPEF units, the partition's feed
+points, the supply reports and the strict antenna deck at both levels) were still running, and
+their results are not in this record.

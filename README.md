@@ -2,9 +2,11 @@
 
 Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router, in IHP SG13G2 at 115 MHz. It accepts one lookup per cycle (32-bit destination, 16-bit tag) and returns the 32-bit next-hop entry 30 cycles later. The hardened top level `lpm_top` holds the root table, the next-hop table, the fence table, the image walker, the APB registers and the March C- memory BIST controller, and four placements of one hardened trie-level partition `lpm_level` (`u_level2` to `u_level5`), each with four 512x64 SEC-DED node banks. There are 18 SRAM macros in all.
 
-![lpm_top, the band's cells on the release run's final database](runs/lpm_top-run018-band.png)
+![lpm_top from its GDS on run 021 (5b87a36): the four partitions with their banks, the band with the root and next-hop tables, and the lookup's path from the west edge to the east; the supply grid above Metal5 and the fill are hidden (make picture-lpm_top)](runs/lpm_top-run021.png)
 
-**Release 1.0 is commit 755efb3.** One `make signoff` from a clean checkout of it (run 018, 8 threads, 4 h 38 min) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner, and again with `--release` on the same build; every one of the project's own checks passed on the same build, and signoff/pending was empty. Since then signoff/pending holds one row, the strict antenna deck's eight nets (Open, below). "Sancerre-LPM release 1.0" (doc/) gives the verdicts, the own checks, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
+**Release 1.0 is commit 755efb3.** One `make signoff` from a clean checkout of it (run 018, 8 threads, 4 h 38 min) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner, and again with `--release` on the same build; every one of the project's own checks passed on the same build, and signoff/pending was empty. "Sancerre-LPM release 1.0" (doc/) gives the verdicts, the own checks, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
+
+Main has since changed the hand-off at its causes, with no RTL change: antenna figures on every signal pin of both LEFs, diodes at the partitions' inputs only where the top's antenna check asks for them, an antenna margin in both ECO stages, supply taps that a TopMetal2 wire of the chip can reach from the die edge, and the partition's sign-off fed where the top's vias land on its TopMetal1 straps. Run 021, a `make signoff` from a clean clone of 5b87a36 with these changes, gave SIGNOFF PASS at `lpm_level` (lock check passed) and failed `lpm_top` on its record check alone, because runs/signoff.csv still held release 1.0's figures and the top's setup slack rose from +0.109 to +0.300 ns (runs/021-release-candidate.rst). Release 1.1 waits for the renewed record and a clean run of its commit.
 
 ## Targets
 
@@ -35,7 +37,7 @@ Each measured figure names the run and the commit that made it. Run 018 is relea
 
 Closed: the specification, the interface manual, the design review table, the integration notes, the protocol models, the RTL of both levels (frozen at 95568d1, with one later change and its reason in "Sancerre-LPM status"), both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, and sign-off of both levels from one clean `make signoff`.
 
-Open: eight nets over the kit's antenna ratio in the strict reading of its deck, found on the release GDS after the release run. Five are SRAM inputs, whose metal inside the macro sign-off's check leaves out, one lost its diode to an ECO buffer, and two stand at the limit. Main's ECO stages now add diodes for them by rule, which cleared them on copies of the release databases, and `make phys-checks` runs the strict deck. With these stages the partition passed sign-off again (run 019, setup +0.170 ns, hold +0.049 ns); the top has not yet been through them. "Sancerre-LPM status" gives these and the known weaknesses.
+Open: release 1.1. Run 021 built main's hand-off changes from a clean clone and passed sign-off at the partition and every check at the top except the record, which must be renewed from that build before a clean run of the renewed commit can be the release. The strict antenna deck's eight nets of release 1.0 stay in signoff/pending until that release run's deck finds no marker at either level. "Sancerre-LPM status" gives these and the known weaknesses.
 
 ## Tools
 
@@ -70,7 +72,7 @@ Build outputs go to build/, which is never committed. A stage runs again when th
 
 ## Runs
 
-runs/index.rst lists every run with its stage in words, runs/runs.csv holds one row per stage reached, and runs/NNN-*.rst records each run that decided something. Release 1.0's run, and the partition of run 019 (runs/019-antenna-eco.rst), whose ECO stage carries the antenna margin:
+runs/index.rst lists every run with its stage in words, runs/runs.csv holds one row per stage reached, and runs/NNN-*.rst records each run that decided something. Release 1.0's run, the partition of run 019 (runs/019-antenna-eco.rst), whose ECO stage carries the antenna margin, and the trials and clean run of the hand-off changes (runs/020-handoff-trials.rst, runs/021-release-candidate.rst):
 
 | run | commit | level | stage | WNS (ns) | hold WNS (ns) | markers | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -87,3 +89,7 @@ runs/index.rst lists every run with its stage in words, runs/runs.csv holds one 
 | 018-release | 755efb3 | both | the kit's extra DRC rules, each level alone |  |  | 0 markers |  |
 | 018-release | 755efb3 | lpm_top | strict antenna deck, partition inside |  |  | 92 marked gates on 8 nets |  |
 | 019-antenna-eco | 4ada94b | lpm_level | make signoff on a copy of run 018's build, ECO stage with antenna margin: SIGNOFF PASS | +0.170 | +0.049 | drc, routing, LVS clean | 376,688 |
+| 020-handoff-trials | 615406d | lpm_top | global route with the partition's antenna figures: 2 diodes on partition inputs in place of 744 | +0.316 | +0.060 | overflow 0 | 397,058 |
+| 020-handoff-trials | 615406d | lpm_top | the new ECO stage on run 018's routed top | +0.110 | +0.072 | 0 markers |  |
+| 021-release-candidate | 5b87a36 | lpm_level | make signoff from a clean checkout: SIGNOFF PASS, lock passed | +0.149 | +0.049 | drc, routing, LVS clean | 376,693 |
+| 021-release-candidate | 5b87a36 | lpm_top | make signoff from a clean checkout: SIGNOFF FAIL on the record check alone | +0.300 | +0.082 | drc, routing, LVS clean | 398,018 |
