@@ -16,24 +16,18 @@ Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it int
 Open
 ----
 
-* Eight nets break the kit's antenna rule Ant.b (a cumulative metal-to-gate ratio of 200) in a strict copy of its antenna deck, run on the release GDS after the release run (``make antenna-strict-<level>``, runs/018-extra-drc-and-antennas.rst). Sign-off's check_antennas passes all eight.
-
-  * Five partition nets into the SRAMs' ``A_BIST_ADDR`` and ``A_DIN`` pins of banks 0 and 2, at 200.5 to 241.5. The SRAM's LEF gives the metal inside the macro as a partial area on Metal2, about 55 to 60 points of ratio, which check_antennas leaves out (it reads 173 to 190), and the nets run on Metal4 up the channel between the banks with the driver joined only on Metal5.
-  * The top's ``load_slew13769/A`` at 253.3 on Metal2. The top's ECO stage buffered the net of ``u_level2/scan_en`` and left the partition-input diode ``partition_diode_99`` alone on the new buffer's output, so the buffer's input sees the top's wire and the partition's wire inside the abstract without a diode. Four more partition diodes were left on nets without a partition pin the same way, with no marker.
-  * ``_00470_`` in the partition and ``net11653`` at the top, at 200.5 and 200.3 (check_antennas 199.8 and 199.6).
-
-  A trial put twelve sg13g2_antennanp diodes beside the marked loads on copies of the release databases and routed their nets again with the ECO stage's procedures. Router and check_antennas were clean, and the strict deck found no marker at either level. The ECO stages of both levels now repair this by rule (``antenna_margin_diodes`` in flow/eco_route.tcl, and the return of partition-input diodes in flow/lpm_top/eco.tcl), and ``make phys-checks`` runs the strict deck on the top's GDS and fails on any marker. Those lines ran on copies of the release's final databases (runs/018-extra-drc-and-antennas.rst, Repairs): 26 diodes at the partition and 10 at the top, five partition diodes back on their pins and one buffer removed, routed clean, and the strict deck found no marker at either level. The partition's flow report read setup +0.119 ns and hold +0.049 ns after them (release +0.137 and +0.049 ns); sign-off did not run on those copies. In run 019, a ``make signoff`` at 4ada94b on a copy of the release build (runs/019-antenna-eco.rst), the partition's new ECO stage placed 26 diodes and its sign-off passed (setup +0.170 ns, hold +0.049 ns, 29 passed); the strict antenna deck found no marker on its GDS. The top reruns from scan insertion, since the partition's Liberty views change, and its run had not finished when this was written, so the top's sign-off, the project's checks and the strict deck on the top's GDS are still to come, and a release needs a ``make signoff`` from a clean checkout.
-* The release run's clone had no locked limits beside its folder, so sign-off's lock check printed N/A there. ``signoff run --only lock`` on the same configuration in the working checkout passed at both levels, and CI runs it on every landing.
+* Release 1.1. Main's hand-off changes (the antenna figures in both LEFs, the antenna margin in both ECO stages, the partition-input diodes left to the top's antenna check, the ECO stages' buffer rule, the reachable supply taps, and the partition's sign-off fed at the top's via landings) went through one ``make signoff`` from a clean clone of 5b87a36, beside the locked limits and alone on the machine (run 021, runs/021-release-candidate.rst). The partition passed sign-off with its lock check (setup +0.149 ns, hold +0.049 ns). The top passed every check but the record: runs/signoff.csv still held release 1.0's figures, and the top's setup slack had risen from +0.109 to +0.300 ns and its excepted endpoints had fallen from 4412 to 4406. The record is renewed from run 021's build, and a clean ``make signoff`` of the renewed commit, then ``signoff run --release`` on its build and the kit's extra DRC rules on its GDS, will make release 1.1.
+* Eight nets of release 1.0 break the kit's antenna rule Ant.b (a cumulative metal-to-gate ratio of 200) in a strict copy of its antenna deck (``make antenna-strict-<level>``, runs/018-extra-drc-and-antennas.rst), where sign-off's check_antennas passes them: five partition nets into SRAM inputs, whose metal inside the macro the check leaves out, the top's ``load_slew13769/A`` behind a partition-input diode that an ECO buffer cut off, and two nets at the limit. The ECO stages now put a diode beside every gate pin within 5% of the limit, with a macro pin's own LEF metal added. In run 019 the partition's GDS had no marker. ``make phys-checks`` runs the deck at both levels, and the row ``lpm_top-antenna-strict`` stays in signoff/pending until a release run shows no marker at either level.
 
 Known weaknesses
 ----------------
 
 * The bench and sign-off's simulations use the project's own SRAM model (tb/sram_model.sv), written from the kit's datasheet, in place of the kit's, so that a breach of the ``A_MEN`` rule around ``A_BIST_EN`` is counted in mutant runs. ``make check-sram-model`` compares it with the kit's FUNCTIONAL view on random legal traffic at all three sizes (no difference). X handling and the kit's timed view were compared only by reading, and Icarus cannot compile the model, so the Icarus checks keep the kit's.
 * A lookup that reaches a partition while its banks are held for BIST decodes the stale read-data word, and a single error in that word would be scrubbed to the lookup's address once the hold ends. The top never sends such a lookup; the partition interface keeps lookups away from the rise of ``bist_en`` only. Found by reading the RTL, not simulated.
-* The top's supply taps of VSS lie on the ring's inner side, behind the VDD side on TopMetal2, so a TopMetal2 wire from outside the die cannot reach them without crossing VDD, and the top's LEF blocks TopMetal2 over the whole outline.
+* Release 1.0's supply taps cannot be reached from outside the die on TopMetal2. Main draws each tap to its die edge, leads the VSS taps through gaps in the VDD ring side with TopMetal1 bridges under them, writes one pin per rail and opens the LEF's TopMetal2 obstruction over the taps. The bridges' current is argued from the LEF's limits, and the electromigration check judges them with the rest of the grid.
 * The top's sign-off power counts each hardened partition as the power of the partition's own sign-off run (22.06 mW, from the partition bench's peak window), not from the partition's activity in the top's workload. ``make signoff`` runs the partition's sign-off before the top's so that the figure is there.
-* The partition's TopMetal1 supply straps are judged for current density at neither level: the partition's own sign-off feeds its TopMetal1 pins as an ideal supply, and at the top they lie inside the partition's abstract, which the electromigration check leaves out. The supply report says so.
-* The ECO stage's repair_design counts antenna diodes as fanout (sign-off does not), and it picks the smallest buffer for a net whose wire it cannot see (EST-0027). At the top the two smallest buffers are now left out of that repair; the partition's ECO stage still allows them, and passed on run 017.
+* The partition's sign-off is fed at one point per TopVia2 array of the top, at the array's centre, where the array covers its pin from end to end. The pin's current then flows through half the pin, so the drop and the straps' current density are upper bounds. All four placements give the same points in the partition's coordinates.
+* The ECO stage's repair_design counts antenna diodes as fanout (sign-off does not), and it picks the smallest buffer for a net whose wire it cannot see (EST-0027). Both levels now leave the two smallest buffers and the delay cells out of slew, capacitance and setup repair, and hold repair gets the delay cells back.
 * ``buffer_weak_drivers`` buffers a logic gate's net at global route when its output slew exceeds 0.7 ns on a path within 1.0 ns of failing. Both thresholds were set from run 016's worst paths and have not been varied.
 * The window's 32 gated entry clocks have their gates and root buffers beside the core clock's root, and their trunks crowd that corner of the band. The ECO stage's clock-spacing rounds cleared every miss there in run 017, and trial runs on run 016's partition left 19 to 27; the gates are not spread.
 * The flow's Metal5 capacitance fit (0.181 fF/um) is 27% under the extraction on long runs beside the read buses (runs/015). Repair at global route therefore leaves weak drivers on such nets, which the ECO stage then repairs.
@@ -42,7 +36,7 @@ Known weaknesses
 * The top's tree clocks the SRAMs about 1.3 ns before the top's registers, which favours the read path and costs the address and write path.
 * The electromigration check reads the LEF's via limits per cut, as the sign-off command does, and matches a via resistor to the via within 2 um of the rectangle between its two nodes.
 * The flow's corner capacitance units (1.12 slow, 0.88 fast) are a table in the flow. The flow compares them with sign-off's corner SPEFs where a sign-off run has left them, and ``make check-spef-units`` does the same after every sign-off, so a change on either side fails.
-* The TopMetal2 spacing check passes because no TopMetal2 shape of the top is wider than 5 um: the rule it checks does not yet apply to the present grid.
+* The TopMetal2 spacing check applies the wide-metal rule to the taps, the only TopMetal2 shapes of the top over 5 um wide; the straps and the ring are 5 and 4 um wide.
 * The counter saturation bench (tb/lpm_regs_tb.sh) tests the register file alone, since sign-off's bench may not force inside the design; sign-off's coverage therefore still misses the saturation branch.
 
 Mutants argued equivalent
@@ -58,3 +52,6 @@ Partition mutant 21 (the window's write-valid flop without reset)
 
 Top mutant 106 (u_level3's BIST enable register left out of the functional hold)
    The hold then starts one cycle later and ends in the same cycle. The top raises ``bist_en`` only after every lookup has left the pipeline, every partition's window, scrub entry and pipeline are empty and every credit is home, and ``lkp_ready`` and ``host_ready`` stay low until BIST has ended. No lookup or write is in the partition in that cycle, so no macro pin or port can differ. The partition bench kills the same mutant at its own level (105).
+* The antenna figures in each LEF cover the level's own wiring on a pin's net up to the first cell, and leave out the metal inside the SRAMs and partitions on that net. No signal pin of the top reaches a partition or SRAM pin directly, so the top's figures are complete today.
+* The top's taps check (``make selftest-taps``) fails on release 1.0's views only where copies of them are given (``TAPS_RELEASE_*``), since a fresh build folder holds none.
+* The step that writes the antenna figures into each LEF is not in build/stage_times.csv (about 2 s a level).
