@@ -531,7 +531,8 @@ def build(arguments):
             held = {}
             for layer, x0, y0, x1, y1 in sources:
                 x, y = (x0 + x1) / 2, (y0 + y1) / 2
-                inside = [tap["name"] for tap in taps if layer == tap["layer"]
+                # one rail's taps are ports of one pin, so a tap is known by its box
+                inside = [tuple(tap["box"]) for tap in taps if layer == tap["layer"]
                           and tap["box"][0] <= x <= tap["box"][2] and tap["box"][1] <= y <= tap["box"][3]]
                 if len(inside) != 1:
                     misses.append(f"sign-off's {rail} source at ({x / dbu:.3f}, {y / dbu:.3f}) lies in "
@@ -541,7 +542,7 @@ def build(arguments):
             for side, on_side in (("north", lambda tap: tap["box"][1] > middle),
                                   ("south", lambda tap: tap["box"][3] < middle)):
                 edge = sorted((tap for tap in taps if on_side(tap)), key=lambda tap: tap["box"][0])
-                fed = sum(1 for tap in edge if held.get(tap["name"]) == 1)
+                fed = sum(1 for tap in edge if held.get(tuple(tap["box"])) == 1)
                 places = ", ".join(f"{(tap['box'][0] + tap['box'][2]) / 2 / dbu:.3f}" for tap in edge)
                 heights = sorted({f"{(tap['box'][1] + tap['box'][3]) / 2 / dbu:.3f}" for tap in edge})
                 rows.append([rail, side, str(len(edge)), places or "none", ", ".join(heights) or "none",

@@ -88,9 +88,42 @@ figures into the LEFs is not timed (about 2 s a level). The partition's detailed
 Own checks
 ----------
 
-The simulation checks that had finished at this record all passed: counters, SRAM model, the
-four-state reset on the RTL and on both final netlists, and scan shift on both final netlists.
-The BIST netlist simulation and the physical checks (flat timing, skew, utilization,
-electromigration, clock trunks, TopMetal2 spacing, taps, SPEF units, the partition's feed
-points, the supply reports and the strict antenna deck at both levels) were still running, and
-their results are not in this record.
+The checks' own summary lines, in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - simulation checks
+     - counters, SRAM model, four-state reset on the RTL and both final netlists, scan shift on both final netlists (9 chains, 17,135 flops at the top) and BIST on the final netlists (3 of 3 cases, 1,311 s): all PASS
+   * - flat timing
+     - 6 of 6 pass, setup WNS +0.205 ns (func and bist, slow), hold WNS +0.049 ns (func and shift, fast)
+   * - cross-level clock arrival
+     - worst partition offset +0.172 ns (slow) and +0.107 ns (fast), limit 0.300
+   * - partition utilization
+     - 58.53% (16,742 cells, 376,693 um2)
+   * - supply electromigration
+     - worst Metal1 at 31.9% (partition) and 36.0% (top) of 60% of the LEF limit; the partition's TopMetal1 straps at 2.7% of the derated limit
+   * - clock trunks
+     - 0 misses at both levels, closest neighbour 0.420 um
+   * - TopMetal2 spacing
+     - PASS, 190 polygons, 20 pieces wider than 5 um (the taps), 0 runs over 50 um closer than 5 um
+   * - supply taps, final database and LEF
+     - PASS taps lpm_top: 20 supply pins, 0 misses
+   * - corner capacitance units
+     - PASS in 2 runs
+   * - the partition's feed points
+     - PASS, u_level2 lands 22 VDD and 22 VSS arrays on the partition's pins, 44 committed sources, 0 misses
+   * - supply reports
+     - partition PASS (runs/021-power-lpm_level.rst); top FAIL, 4 misses (below)
+   * - strict antenna deck, both levels
+     - running when this record was written
+
+The top's supply report failed with ``sign-off fed VDD at 0 of its 5 north taps`` and the same on
+each rail and edge. It counted the sources in each tap by the tap's pin name, and the taps of one
+rail are now ports of one pin, so every tap of a rail held all ten sources under one name. Main's
+check/power_report.py now knows a tap by its box. Run on run 021's sign-off folders after the run,
+it passes: the two levels' drops at 1.25 times the peak add to 0.738% (VDD) and 0.716% (VSS),
+against 2% (runs/021-power-lpm_top.rst). The self-test's fixture still has one pin per tap, so the
+self-test does not hold this case yet.
