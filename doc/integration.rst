@@ -304,9 +304,9 @@ The block has one supply, VDD at 1.2 V, and VSS. The supply enters at 20 taps on
    * - partitions
      - every TopMetal1 supply strap of a partition gets a 5 um TopMetal2 strap of the top, from its row's die edge to the middle of the band
 
-The abstract has one PIN per rail with its ten PORTs. Its TopMetal2 obstruction leaves each tap open from the die edge to the tap's inner end, with 2 um (the layer's spacing) clear on either side and beyond that end, so a TopMetal2 wire of the chip can reach every tap straight from the edge without crossing the other rail. ``make check-taps`` measures this on the final database and the abstract, and writes the table below. The boxes below come from the power grid stage of the current scripts. Release 1.0's views still have the earlier taps, as pins of their own behind an obstruction over the whole outline, until the top is rebuilt.
+The abstract has one PIN per rail with its ten PORTs. Its TopMetal2 obstruction leaves each tap open from the die edge to the tap's inner end, with 2 um (the layer's spacing) clear on either side and beyond that end, so a TopMetal2 wire of the chip can reach every tap straight from the edge without crossing the other rail. ``make check-taps`` measures this on the final database and the abstract, and writes the table below. The boxes below are those that ``make check-taps`` wrote from run 021's final database, the same as the power grid stage's. Release 1.0's views have the earlier taps, as pins of their own behind an obstruction over the whole outline.
 
-.. csv-table:: Supply taps, power grid stage (pdn.odb), written by check/taps.tcl
+.. csv-table:: Supply taps, run 021's final database, written by check/taps.tcl
    :header: net, edge, layer, x0 (um), y0 (um), x1 (um), y1 (um)
 
    VDD, north, TopMetal2, 343.850, 1854.640, 353.850, 1859.760
@@ -330,23 +330,23 @@ The abstract has one PIN per rail with its ten PORTs. Its TopMetal2 obstruction 
    VDD, south, TopMetal2, 3123.750, 0.000, 3133.750, 5.120
    VSS, south, TopMetal2, 3163.750, 0.000, 3173.750, 12.120
 
-.. list-table:: Power and static drop at sign-off, run 018 (workload's peak window, typical corner)
+.. list-table:: Power and static drop at sign-off, run 021 (workload's peak window, typical corner)
    :header-rows: 1
 
    * - level
      - power
      - drop on VDD, VSS
      - limit
-   * - ``lpm_level``, with ideal supplies at its TopMetal1 pins
+   * - ``lpm_level``, fed at the top's 22 TopVia2 landings per rail on its TopMetal1 pins
      - 22.06 mW
-     - 0.064%, 0.053%
+     - 0.077%, 0.065%
      - 0.6%
    * - ``lpm_top``, its own cells and SRAMs and the four partitions
-     - 130.05 mW
-     - 0.533%, 0.499%
+     - 130.02 mW
+     - 0.513%, 0.508%
      - 1.0%
 
-The top's sign-off counts each partition as a load of the power that the partition's own sign-off run gave, drawn at its supply pins, so the top's figure is the whole block's. The drops of the two levels add: at 1.25 times the peak power their sums are 0.745% (VDD) and 0.691% (VSS), against 2% of 1.2 V. runs/018-power-lpm_level.rst and runs/018-power-lpm_top.rst give the figures with the current density of every supply layer, and say what is estimated.
+The top's sign-off counts each partition as a load of the power that the partition's own sign-off run gave, drawn at its supply pins, so the top's figure is the whole block's. The drops of the two levels add: at 1.25 times the peak power their sums are 0.738% (VDD) and 0.716% (VSS), against 2% of 1.2 V. runs/021-power-lpm_level.rst and runs/021-power-lpm_top.rst give the figures with the current density of every supply layer, and say what is estimated. Run 021 is not a release (its top failed the sign-off record check alone); release 1.0's figures are in runs/018-power-lpm_level.rst and runs/018-power-lpm_top.rst.
 
 Routing layers
 --------------
