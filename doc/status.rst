@@ -16,7 +16,7 @@ Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it int
 Open
 ----
 
-* Release 1.1. Main's hand-off changes (the antenna figures in both LEFs, the antenna margin in both ECO stages, the partition-input diodes left to the top's antenna check, the ECO stages' buffer rule, the reachable supply taps, and the partition's sign-off fed at the top's via landings) went through one ``make signoff`` from a clean clone of 5b87a36, beside the locked limits and alone on the machine (run 021, runs/021-release-candidate.rst). The partition passed sign-off with its lock check (setup +0.149 ns, hold +0.049 ns). The top passed every check but the record: runs/signoff.csv still held release 1.0's figures, and the top's setup slack had risen from +0.109 to +0.300 ns and its excepted endpoints had fallen from 4412 to 4406. The record is renewed from run 021's build, and a clean ``make signoff`` of the renewed commit, then ``signoff run --release`` on its build and the kit's extra DRC rules on its GDS, will make release 1.1. Run 021's own checks all passed except the top's supply report, which counted the sources in each tap by pin name (fixed since), and the strict antenna deck at both levels had not finished when this was written.
+* Release 1.1. Main's hand-off changes (the antenna figures in both LEFs, the antenna margin in both ECO stages, the partition-input diodes left to the top's antenna check, the ECO stages' buffer rule, the reachable supply taps, and the partition's sign-off fed at the top's via landings) went through one ``make signoff`` from a clean clone of 5b87a36, beside the locked limits and alone on the machine (run 021, runs/021-release-candidate.rst). The partition passed sign-off with its lock check (setup +0.149 ns, hold +0.049 ns). The top passed every check but the record: runs/signoff.csv still held release 1.0's figures, and the top's setup slack had risen from +0.109 to +0.300 ns and its excepted endpoints had fallen from 4412 to 4406. The record is renewed from run 021's build, and a clean ``make signoff`` of the renewed commit, then ``signoff run --release`` on its build and the kit's extra DRC rules on its GDS, will make release 1.1. Run 021's own checks all passed except the top's supply report, which counted the sources in each tap by pin name (fixed since), The strict antenna deck found no marker on the partition's GDS, and had not finished on the top's when this was written.
 * Eight nets of release 1.0 break the kit's antenna rule Ant.b (a cumulative metal-to-gate ratio of 200) in a strict copy of its antenna deck (``make antenna-strict-<level>``, runs/018-extra-drc-and-antennas.rst), where sign-off's check_antennas passes them: five partition nets into SRAM inputs, whose metal inside the macro the check leaves out, the top's ``load_slew13769/A`` behind a partition-input diode that an ECO buffer cut off, and two nets at the limit. The ECO stages now put a diode beside every gate pin within 5% of the limit, with a macro pin's own LEF metal added. In run 019 the partition's GDS had no marker. ``make phys-checks`` runs the deck at both levels, and the row ``lpm_top-antenna-strict`` stays in signoff/pending until a release run shows no marker at either level.
 
 Known weaknesses

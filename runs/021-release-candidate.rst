@@ -117,7 +117,9 @@ The checks' own summary lines, in the same ``make signoff``:
      - PASS, u_level2 lands 22 VDD and 22 VSS arrays on the partition's pins, 44 committed sources, 0 misses
    * - supply reports
      - partition PASS (runs/021-power-lpm_level.rst); top FAIL, 4 misses (below)
-   * - strict antenna deck, both levels
+   * - strict antenna deck, partition's GDS
+     - PASS, 0 markers in 31 rules (runs/021-lpm_level-antenna-strict.txt; release 1.0: 72 marked gates on 6 nets)
+   * - strict antenna deck, top's GDS with the partitions inside
      - running when this record was written
 
 The top's supply report failed with ``sign-off fed VDD at 0 of its 5 north taps`` and the same on
