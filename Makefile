@@ -46,7 +46,7 @@ build/$(1)/stamps/synth: $(RTL) $(LIB_TCL) flow/$(1)/setup.tcl \
 build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
 	@mkdir -p build/$(1)/logs build/$(1)/synth
 	@echo "$(1): synth"
-	@start=$$$$(date +%s); \
+	@start=$$(date +%s); \
 	$(YOSYS) -c flow/$(1)/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/synth.log; exit 1; }; \
 	$$(call step_time,$(1),synth)
@@ -180,8 +180,10 @@ build/lpm_level/stamps/views: build/lpm_level/final.odb build/lpm_level/final.v 
 LEF_ANTENNA = $(OPENROAD) -python -no_init -no_splash -exit -threads 1 flow/lef_antenna.py
 define lef_antenna
 	@echo "$(1): views antenna"
-	@$(LEF_ANTENNA) --odb build/$(1)/final.odb --lef build/$(1)/views/$(1).lef \
-	  > build/$(1)/logs/views_antenna.log 2>&1 || { tail -n 30 build/$(1)/logs/views_antenna.log; exit 1; }
+	@start=$$(date +%s); \
+	$(LEF_ANTENNA) --odb build/$(1)/final.odb --lef build/$(1)/views/$(1).lef \
+	  > build/$(1)/logs/views_antenna.log 2>&1 || { tail -n 30 build/$(1)/logs/views_antenna.log; exit 1; }; \
+	echo "$(1),views_antenna,$$(date -u +%FT%TZ),$$(( $$(date +%s) - start )),1" >> build/stage_times.csv
 endef
 
 $(PARTITION_VIEWS) &: build/lpm_level/stamps/views

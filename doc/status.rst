@@ -38,6 +38,8 @@ Known weaknesses
 * The flow's corner capacitance units (1.12 slow, 0.88 fast) are a table in the flow. The flow compares them with sign-off's corner SPEFs where a sign-off run has left them, and ``make check-spef-units`` does the same after every sign-off, so a change on either side fails.
 * The TopMetal2 spacing check applies the wide-metal rule to the taps, the only TopMetal2 shapes of the top over 5 um wide; the straps and the ring are 5 and 4 um wide.
 * The counter saturation bench (tb/lpm_regs_tb.sh) tests the register file alone, since sign-off's bench may not force inside the design; sign-off's coverage therefore still misses the saturation branch.
+* The antenna figures in each LEF cover the level's own wiring on a pin's net up to the first cell, and leave out the metal inside the SRAMs and partitions on that net. No signal pin of the top reaches a partition or SRAM pin directly, so the top's figures are complete today.
+* The top's taps check (``make selftest-taps``) fails on release 1.0's views only where copies of them are given (``TAPS_RELEASE_*``), since a fresh build folder holds none.
 
 Mutants argued equivalent
 -------------------------
@@ -52,7 +54,3 @@ Partition mutant 21 (the window's write-valid flop without reset)
 
 Top mutant 106 (u_level3's BIST enable register left out of the functional hold)
    The hold then starts one cycle later and ends in the same cycle. The top raises ``bist_en`` only after every lookup has left the pipeline, every partition's window, scrub entry and pipeline are empty and every credit is home, and ``lkp_ready`` and ``host_ready`` stay low until BIST has ended. No lookup or write is in the partition in that cycle, so no macro pin or port can differ. The partition bench kills the same mutant at its own level (105).
-* The antenna figures in each LEF cover the level's own wiring on a pin's net up to the first cell, and leave out the metal inside the SRAMs and partitions on that net. No signal pin of the top reaches a partition or SRAM pin directly, so the top's figures are complete today.
-* The top's taps check (``make selftest-taps``) fails on release 1.0's views only where copies of them are given (``TAPS_RELEASE_*``), since a fresh build folder holds none.
-* The step that writes the antenna figures into each LEF is not in build/stage_times.csv (about 2 s a level).
-* The supply report's self-test has no fixture with a rail's taps as ports of one pin, the case on which run 021's top report failed before check/power_report.py was fixed. The fix was run only on run 021's sign-off folders.

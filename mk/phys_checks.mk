@@ -249,6 +249,8 @@ selftest-spef-units:
 # ir check, with the top's partitions drawing no current in its IR, or with a current file changed
 # after its em report must fail. So must the partition's report without the feed check's log, and
 # both reports where the partition's run was fed over its pins instead of at the via landings.
+# The top's layout rewritten with each rail as one pin of ten ports, as the top draws its taps,
+# must pass with the same sum, and fail with one port left out.
 POWER_CASES := tests/cases/power_report
 POWER_SELFTEST := $(PHYS_SELFTEST)/power
 POWER_REPORT := $(CHECK_PYTHON) check/power_report.py
@@ -287,6 +289,18 @@ selftest-power-report:
 	  --em $(POWER_CASES)/em-lpm_level.rpt --feed $(POWER_FEED) --out $(POWER_SELFTEST)/pin_feed.rst)
 	$(call phys_expect,fail,power-report-top-pin-feed,$(POWER_REPORT) --level lpm_top --signoff $(POWER_CASES)/lpm_top \
 	  --partition $(POWER_SELFTEST)/pin_feed --em $(POWER_CASES)/em-lpm_top.rpt --out $(POWER_SELFTEST)/top_pin_feed.rst)
+	@cp -r $(POWER_CASES)/lpm_top $(POWER_SELFTEST)/one_pin && cp -r $(POWER_CASES)/lpm_top $(POWER_SELFTEST)/one_pin_short
+	@$(CHECK_PYTHON) $(POWER_CASES)/one_pin_per_rail.py $(POWER_CASES)/lpm_top/layout/final.def \
+	  $(POWER_SELFTEST)/one_pin/layout/final.def
+	@$(CHECK_PYTHON) $(POWER_CASES)/one_pin_per_rail.py --drop VDD_north_3 $(POWER_CASES)/lpm_top/layout/final.def \
+	  $(POWER_SELFTEST)/one_pin_short/layout/final.def
+	$(call phys_expect,pass,power-report-top-one-pin,$(POWER_REPORT) --level lpm_top --signoff $(POWER_SELFTEST)/one_pin \
+	  --partition $(POWER_CASES)/lpm_level --em $(POWER_CASES)/em-lpm_top.rpt --out $(POWER_SELFTEST)/top_one_pin.rst)
+	@grep -q '^     - 0.4375$$' $(POWER_SELFTEST)/top_one_pin.rst \
+	  || { echo "self-test power-report-top-one-pin: the VDD sum at 1.25 x peak is not 0.4375%"; exit 1; }
+	$(call phys_expect,fail,power-report-top-one-pin-short,$(POWER_REPORT) --level lpm_top \
+	  --signoff $(POWER_SELFTEST)/one_pin_short --partition $(POWER_CASES)/lpm_level --em $(POWER_CASES)/em-lpm_top.rpt \
+	  --out $(POWER_SELFTEST)/top_one_pin_short.rst)
 
 # The partition's abstract from the views stage gets its antenna figures, which the check must
 # pass, and a second write must leave it byte for byte the same. Copies without one pin's
