@@ -120,12 +120,30 @@ The checks' own summary lines, in the same ``make signoff``:
    * - strict antenna deck, partition's GDS
      - PASS, 0 markers in 31 rules (runs/021-lpm_level-antenna-strict.txt; release 1.0: 72 marked gates on 6 nets)
    * - strict antenna deck, top's GDS with the partitions inside
-     - running when this record was written
+     - not finished: the session ended while it ran (its log ends 2 min in, at the Metal2 ratio), so run 021 has no result for it
 
 The top's supply report failed with ``sign-off fed VDD at 0 of its 5 north taps`` and the same on
 each rail and edge. It counted the sources in each tap by the tap's pin name, and the taps of one
 rail are now ports of one pin, so every tap of a rail held all ten sources under one name. Main's
 check/power_report.py now knows a tap by its box. Run on run 021's sign-off folders after the run,
 it passes: the two levels' drops at 1.25 times the peak add to 0.738% (VDD) and 0.716% (VSS),
-against 2% (runs/021-power-lpm_top.rst). The self-test's fixture still has one pin per tap, so the
-self-test does not hold this case yet.
+against 2% (runs/021-power-lpm_top.rst). The self-test has since a copy of the top's fixture with
+each rail as one pin of ten ports (85f3527); the report as it stood in run 021 fails on it.
+
+Record renewed from this build
+------------------------------
+
+After run 021, ``signoff run --record`` ran on the same build (nothing rebuilt, the clone still at
+5b87a36, the locked limits beside it), the partition first at 5 cores (664 s) and then the top at
+14 cores (1,095 s). Both ended SIGNOFF PASS (29 and 30 passed, the record check not applicable
+in a recording run; runs/021-record.txt), with the figures of run 021's own sign-off: the partition at setup +0.149 ns,
+hold +0.049 ns, 376,693 um2, 22.063 mW; the top at setup +0.300 ns, hold +0.082 ns, 4406 excepted
+endpoints, 398,018 um2, 130.02 mW, counting each partition with 22.06 mW. Commit 7851146 carries
+the renewed runs/signoff.csv.
+
+A first recording run of the top, started beside the partition's, was stopped after 8 minutes
+and left no record: every sign-off run empties its level's folder first, and the top's run, which
+reads the partition's power from that folder, printed "the power of lpm_level is only what
+Liberty and power.macro_mw state, if anything, so power and IR drop are estimates" where run 021
+printed "each lpm_level counts with the 22.06 mW of its own run". The two levels' sign-off runs therefore run one after
+the other, as ``make signoff`` orders them.
