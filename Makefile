@@ -46,7 +46,7 @@ build/$(1)/stamps/synth: $(RTL) $(LIB_TCL) flow/$(1)/setup.tcl \
 build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
 	@mkdir -p build/$(1)/logs build/$(1)/synth
 	@echo "$(1): synth"
-	@start=$$(date +%s); \
+	@start=$$$$(date +%s); \
 	$(YOSYS) -c flow/$(1)/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/synth.log; exit 1; }; \
 	$$(call step_time,$(1),synth)
