@@ -141,7 +141,7 @@ The fence table's second request register (after RTL freeze, for the top's setup
 Release 1.0 hand-off
 --------------------
 
-Release 1.0's hand-off views and sign-off records were read as chip integration would use them. Each finding below was changed at its cause in release 1.1, and none changes the RTL.
+Release 1.0's hand-off views and sign-off records were read as chip integration would use them. Each of HR-1 to HR-5 was changed at its cause in release 1.1, and none changes the RTL. HR-6 was found on release 1.1's GDS and is open.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ Release 1.0's hand-off views and sign-off records were read as chip integration 
    * - HR-1
      - The strict copy of the kit's antenna deck marks eight nets over the cumulative ratio of 200 on the release GDS, at up to 253.3, where check_antennas passes them: SRAM inputs whose metal inside the macro it leaves out, a partition-input diode that the top's timing repair left behind a buffer, and two nets at the limit.
      - high
-     - Fixed. The ECO stages put a diode beside every gate pin within 5% of the limit, with a macro pin's own LEF metal added.
+     - Fixed in the partition: its GDS has no marker in release 1.1 (run 022). The ECO stages put a diode beside every gate pin within 5% of the limit, with a macro pin's own LEF metal added. At the top two nets remain (HR-6).
      - ``make antenna-strict-<level>`` in ``make phys-checks``
    * - HR-2
      - Neither LEF has antenna figures on its pins, so the top's antenna check cannot judge its wires into the partitions, and the chip's router has no figures for the top's own pins. The top placed a diode beside every partition input by habit (744 in release 1.0).
@@ -177,3 +177,8 @@ Release 1.0's hand-off views and sign-off records were read as chip integration 
      - low
      - Fixed. Both stages leave the two smallest buffers and the delay cells out of slew, capacitance and setup repair, and give the delay cells back to hold repair.
      - flow report of each ECO stage, sign-off timing
+   * - HR-6
+     - Found on release 1.1's top GDS by the strict antenna deck (run 022): two nets from a top buffer into a partition input, at ratios near 508 and 593 against 200. Inside the partition each input climbs from its Metal2 pin to Metal4 and reaches its diode only there, but the partition's LEF gives the diode's area on the pin's layer, so the top's antenna check and repair take the top's wire as protected from Metal2 up.
+     - medium
+     - Open. The LEF should give each diffusion on the layer at which the pin's wiring first reaches it, or the partition's port diodes should join the pin below Metal4; either needs a new ``make signoff``. signoff/pending, row ``lpm_top-antenna-strict``.
+     - ``make antenna-strict-lpm_top``

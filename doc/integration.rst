@@ -70,7 +70,7 @@ Every signal pin of both LEFs carries the antenna figures of the level's own lay
      - ``ANTENNAGATEAREA`` of every input pin on the net, of the kit's cells, the SRAMs and any partition, as the LEFs read into the database state them
      - down
 
-Metal and cut areas are rounded up and gate and diffusion areas down, so that a ratio computed from the figures is never below the true one. The figures cover one net only, up to the first cell, and leave out the metal inside the SRAMs and partitions.
+Metal and cut areas are rounded up and gate and diffusion areas down, so that a ratio computed from the figures is never below the true one. The figures cover one net only, up to the first cell, and leave out the metal inside the SRAMs and partitions. The gate and diffusion areas are given on the pin's own layer, whatever layers the net climbs inside the level before it reaches them. Where an input reaches its diode only through a higher metal, a tool that reads the figure counts the diode as protecting the outside wire from the pin's layer up, where the kit's antenna deck counts it only from that higher metal. Release 1.1's partition has such inputs (``wr_addr[0]`` and ``bist_addr[5]`` among them, reaching their diodes through Metal4), and two of them leave nets at the top over the kit's ratio ("Sancerre-LPM status", Open). The top's own LEF is written the same way; whether any of the top's inputs reaches its diffusion only through a higher metal was not checked.
 
 Every signal pin has at least one ``ANTENNAPARTIALMETALAREA``. Every input has an ``ANTENNAGATEAREA`` and every output an ``ANTENNADIFFAREA``. An input whose net reaches no cell gets ``ANTENNAGATEAREA 0``, as the top's unused ``apb_paddr[1:0]`` and ``host_data[59:57]`` do. A gate area on an output or a diffusion area on an input is written only where the net has one, for example where an input has a diode. A tie cell is a driver, so the partition's ``out_key[5:0]`` carry its diffusion area. A signal pin without figures is one that lacks a figure that these rules require. The script fails and names the pin for such a pin, for one whose figures differ from the database, for a pin that only one of the LEF and the database holds, and for a net that reaches an input pin whose LEF states no gate area.
 
@@ -304,9 +304,9 @@ The block has one supply, VDD at 1.2 V, and VSS. The supply enters at 20 taps on
    * - partitions
      - every TopMetal1 supply strap of a partition gets a 5 um TopMetal2 strap of the top, from its row's die edge to the middle of the band
 
-The abstract has one PIN per rail with its ten PORTs. Its TopMetal2 obstruction leaves each tap open from the die edge to the tap's inner end, with 2 um (the layer's spacing) clear on either side and beyond that end, so a TopMetal2 wire of the chip can reach every tap straight from the edge without crossing the other rail. ``make check-taps`` measures this on the final database and the abstract, and writes the table below. The boxes below are those that ``make check-taps`` wrote from run 021's final database, the same as the power grid stage's. Release 1.0's views have the earlier taps, as pins of their own behind an obstruction over the whole outline.
+The abstract has one PIN per rail with its ten PORTs. Its TopMetal2 obstruction leaves each tap open from the die edge to the tap's inner end, with 2 um (the layer's spacing) clear on either side and beyond that end, so a TopMetal2 wire of the chip can reach every tap straight from the edge without crossing the other rail. ``make check-taps`` measures this on the final database and the abstract, and writes the table below. The boxes below are those that ``make check-taps`` wrote from release 1.1's final database (run 022), the same as the power grid stage's. Release 1.0's views have the earlier taps, as pins of their own behind an obstruction over the whole outline.
 
-.. csv-table:: Supply taps, run 021's final database, written by check/taps.tcl
+.. csv-table:: Supply taps, release 1.1's final database (run 022), written by check/taps.tcl
    :header: net, edge, layer, x0 (um), y0 (um), x1 (um), y1 (um)
 
    VDD, north, TopMetal2, 343.850, 1854.640, 353.850, 1859.760
@@ -330,7 +330,7 @@ The abstract has one PIN per rail with its ten PORTs. Its TopMetal2 obstruction 
    VDD, south, TopMetal2, 3123.750, 0.000, 3133.750, 5.120
    VSS, south, TopMetal2, 3163.750, 0.000, 3173.750, 12.120
 
-.. list-table:: Power and static drop at sign-off, run 021 (workload's peak window, typical corner)
+.. list-table:: Power and static drop at sign-off, release 1.1 (run 022; workload's peak window, typical corner)
    :header-rows: 1
 
    * - level
@@ -346,7 +346,7 @@ The abstract has one PIN per rail with its ten PORTs. Its TopMetal2 obstruction 
      - 0.513%, 0.508%
      - 1.0%
 
-The top's sign-off counts each partition as a load of the power that the partition's own sign-off run gave, drawn at its supply pins, so the top's figure is the whole block's. The drops of the two levels add: at 1.25 times the peak power their sums are 0.738% (VDD) and 0.716% (VSS), against 2% of 1.2 V. runs/021-power-lpm_level.rst and runs/021-power-lpm_top.rst give the figures with the current density of every supply layer, and say what is estimated. Run 021 is not a release (its top failed the sign-off record check alone); release 1.0's figures are in runs/018-power-lpm_level.rst and runs/018-power-lpm_top.rst.
+The top's sign-off counts each partition as a load of the power that the partition's own sign-off run gave, drawn at its supply pins, so the top's figure is the whole block's. The drops of the two levels add: at 1.25 times the peak power their sums are 0.738% (VDD) and 0.716% (VSS), against 2% of 1.2 V. runs/022-power-lpm_level.rst and runs/022-power-lpm_top.rst give the figures with the current density of every supply layer, and say what is estimated. Release 1.0's figures are in runs/018-power-lpm_level.rst and runs/018-power-lpm_top.rst.
 
 Routing layers
 --------------
