@@ -8,26 +8,30 @@ RTL freeze
 
 RTL freeze was declared at 95568d1, after both levels had been taken through GDS and ``signoff run`` on that RTL (runs 011 to 013). A later RTL change needs a reason from a report, a review or a failing test. One change has been made since. f7be3a8 adds a second request register to the fence table, so that its 256-way version read and its compare fall in separate cycles. The reason was the top's sign-off setup report of run 013, -0.543 ns on that path, which repair at the tree and at global route did not close. A trial at global route went from -0.242 to +0.318 ns (runs/014). The table now acts on a fence request two cycles after it arrives. The change was reviewed afresh ("Sancerre-LPM design review", Fence table request register), and the pipeline model now contains both request stages and passes ("Sancerre-LPM protocol models").
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 7851146, with release 1.0's RTL and the hand-off changes of "Sancerre-LPM design review", Release 1.0 hand-off. One ``make signoff`` from a clean clone of it, beside the locked limits, into an empty build folder (run 022, 4 h 42 min at 10 threads, alone on the machine) gave SIGNOFF PASS at ``lpm_level`` (setup +0.149 ns, hold +0.049 ns) and at ``lpm_top`` (setup +0.300 ns, hold +0.082 ns), with the lock and record checks passing at both levels, and every one of the project's own simulation and physical checks passed on the same build except the strict antenna deck on the top's GDS, which marks two nets (Open). ``signoff run --release`` on the same build then passed at both levels too, and the kit's extra DRC rules ran on the release GDS (runs/022-release.rst). "Sancerre-LPM releases", Release 1.1, gives what changed and why, the verdicts, the own checks and what was not run.
+
 Release 1.0
 -----------
 
-Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it into an empty build folder (run 018, 4 h 38 min at 8 threads, alone on the machine) gave SIGNOFF PASS at ``lpm_level`` (setup +0.187 ns, hold +0.049 ns) and at ``lpm_top`` (setup +0.109 ns, hold +0.081 ns), and every one of the project's own simulation and physical checks passed on the same build. ``signoff run --release`` on the same build then passed at both levels too. signoff/pending was empty at the release, and now holds the row of the strict antenna deck (Open). "Sancerre-LPM release 1.0" gives the verdicts, the own checks and what was not run. The kit's extra DRC rules then ran on the release GDS at both levels, each alone on the machine, with 862 rules and no marker (runs/018-lpm_top-extra-drc.txt, runs/018-lpm_level-extra-drc.txt).
+Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it into an empty build folder (run 018, 4 h 38 min at 8 threads, alone on the machine) gave SIGNOFF PASS at ``lpm_level`` (setup +0.187 ns, hold +0.049 ns) and at ``lpm_top`` (setup +0.109 ns, hold +0.081 ns), and every one of the project's own simulation and physical checks passed on the same build. ``signoff run --release`` on the same build then passed at both levels too. signoff/pending was empty at the release. "Sancerre-LPM releases", Release 1.0, gives the verdicts, the own checks and what was not run. The kit's extra DRC rules then ran on the release GDS at both levels, each alone on the machine, with 862 rules and no marker (runs/018-lpm_top-extra-drc.txt, runs/018-lpm_level-extra-drc.txt).
 
 Open
 ----
 
-* Release 1.1. Main's hand-off changes (the antenna figures in both LEFs, the antenna margin in both ECO stages, the partition-input diodes left to the top's antenna check, the ECO stages' buffer rule, the reachable supply taps, and the partition's sign-off fed at the top's via landings) went through one ``make signoff`` from a clean clone of 5b87a36, beside the locked limits and alone on the machine (run 021, runs/021-release-candidate.rst). The partition passed sign-off with its lock check (setup +0.149 ns, hold +0.049 ns). The top passed every check but the record: runs/signoff.csv still held release 1.0's figures, and the top's setup slack had risen from +0.109 to +0.300 ns and its excepted endpoints had fallen from 4412 to 4406. The record is renewed from run 021's build, and a clean ``make signoff`` of the renewed commit, then ``signoff run --release`` on its build and the kit's extra DRC rules on its GDS, will make release 1.1. Run 021's own checks all passed except the top's supply report, which counted the sources in each tap by pin name (fixed since), The strict antenna deck found no marker on the partition's GDS, and had not finished on the top's when this was written.
-* Eight nets of release 1.0 break the kit's antenna rule Ant.b (a cumulative metal-to-gate ratio of 200) in a strict copy of its antenna deck (``make antenna-strict-<level>``, runs/018-extra-drc-and-antennas.rst), where sign-off's check_antennas passes them: five partition nets into SRAM inputs, whose metal inside the macro the check leaves out, the top's ``load_slew13769/A`` behind a partition-input diode that an ECO buffer cut off, and two nets at the limit. The ECO stages now put a diode beside every gate pin within 5% of the limit, with a macro pin's own LEF metal added. In run 019 the partition's GDS had no marker. ``make phys-checks`` runs the deck at both levels, and the row ``lpm_top-antenna-strict`` stays in signoff/pending until a release run shows no marker at either level.
+* The strict antenna deck at the top (signoff/pending, ``lpm_top-antenna-strict``). On release 1.1's top GDS with the partitions inside it marks two nets, each from a top buffer into a partition input (``u_level3`` ``wr_addr[0]`` and ``u_level4`` ``bist_addr[5]``), at ratios near 508 and 593 against 200 (runs/022-release.rst, Strict antenna deck at the top). Inside the partition those inputs reach their diodes only through Metal4, and the partition's LEF gives the diodes' area on the pin's layer, so sign-off's antenna check at the top and the top's repair take the wires as protected. Release 1.0 had eight nets over the ratio (92 marked gates at the top, 72 in the partition); the partition's GDS now has none. The fix (each diffusion given in the LEF on the layer at which the pin's wiring first reaches it, or the partition's port diodes joined below the pin's next layer) is not made, and needs a new ``make signoff``.
 
 Known weaknesses
 ----------------
 
 * The bench and sign-off's simulations use the project's own SRAM model (tb/sram_model.sv), written from the kit's datasheet, in place of the kit's, so that a breach of the ``A_MEN`` rule around ``A_BIST_EN`` is counted in mutant runs. ``make check-sram-model`` compares it with the kit's FUNCTIONAL view on random legal traffic at all three sizes (no difference). X handling and the kit's timed view were compared only by reading, and Icarus cannot compile the model, so the Icarus checks keep the kit's.
 * A lookup that reaches a partition while its banks are held for BIST decodes the stale read-data word, and a single error in that word would be scrubbed to the lookup's address once the hold ends. The top never sends such a lookup; the partition interface keeps lookups away from the rise of ``bist_en`` only. Found by reading the RTL, not simulated.
-* Release 1.0's supply taps cannot be reached from outside the die on TopMetal2. Main draws each tap to its die edge, leads the VSS taps through gaps in the VDD ring side with TopMetal1 bridges under them, writes one pin per rail and opens the LEF's TopMetal2 obstruction over the taps. The bridges' current is argued from the LEF's limits, and the electromigration check judges them with the rest of the grid.
+* The VSS taps leave through gaps in the VDD ring side, where VDD runs on TopMetal1 bridges under them. The bridges' current is argued from the LEF's limits, and the electromigration check judges them with the rest of the grid; no chip-level grid was drawn to them.
 * The top's sign-off power counts each hardened partition as the power of the partition's own sign-off run (22.06 mW, from the partition bench's peak window), not from the partition's activity in the top's workload. ``make signoff`` runs the partition's sign-off before the top's so that the figure is there.
 * The partition's sign-off is fed at one point per TopVia2 array of the top, at the array's centre, where the array covers its pin from end to end. The pin's current then flows through half the pin, so the drop and the straps' current density are upper bounds. All four placements give the same points in the partition's coordinates.
-* The ECO stage's repair_design counts antenna diodes as fanout (sign-off does not), and it picks the smallest buffer for a net whose wire it cannot see (EST-0027). Both levels now leave the two smallest buffers and the delay cells out of slew, capacitance and setup repair, and hold repair gets the delay cells back.
+* The ECO stage's repair_design counts antenna diodes as fanout (sign-off does not), and it picks the smallest buffer for a net whose wire it cannot see (EST-0027). Both levels leave the two smallest buffers and the delay cells out of slew, capacitance and setup repair, and give the delay cells back to hold repair.
 * ``buffer_weak_drivers`` buffers a logic gate's net at global route when its output slew exceeds 0.7 ns on a path within 1.0 ns of failing. Both thresholds were set from run 016's worst paths and have not been varied.
 * The window's 32 gated entry clocks have their gates and root buffers beside the core clock's root, and their trunks crowd that corner of the band. The ECO stage's clock-spacing rounds cleared every miss there in run 017, and trial runs on run 016's partition left 19 to 27; the gates are not spread.
 * The flow's Metal5 capacitance fit (0.181 fF/um) is 27% under the extraction on long runs beside the read buses (runs/015). Repair at global route therefore leaves weak drivers on such nets, which the ECO stage then repairs.
@@ -40,6 +44,8 @@ Known weaknesses
 * The counter saturation bench (tb/lpm_regs_tb.sh) tests the register file alone, since sign-off's bench may not force inside the design; sign-off's coverage therefore still misses the saturation branch.
 * The antenna figures in each LEF cover the level's own wiring on a pin's net up to the first cell, and leave out the metal inside the SRAMs and partitions on that net. No signal pin of the top reaches a partition or SRAM pin directly, so the top's figures are complete today.
 * The top's taps check (``make selftest-taps``) fails on release 1.0's views only where copies of them are given (``TAPS_RELEASE_*``), since a fresh build folder holds none.
+* The release commit's build/stage_times.csv gives each level's synthesis a wall time equal to the clock's epoch seconds (85f3527 halved the escape of the start time in the synthesis rule). The end times are right; main's rule is fixed (af59b25).
+* The top's setup slack rose from +0.109 ns (release 1.0) to +0.300 ns, and its excepted endpoints fell from 4412 to 4406 and its timed endpoints from 27,048 to 27,045. The 744 partition-input diodes that the top no longer places (about 0.83 pF) may account for part of the slack; the worst paths and the six endpoints were not traced.
 
 Mutants argued equivalent
 -------------------------
