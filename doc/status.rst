@@ -43,6 +43,7 @@ Known weaknesses
 * The TopMetal2 spacing check applies the wide-metal rule to the taps, the only TopMetal2 shapes of the top over 5 um wide; the straps and the ring are 5 and 4 um wide.
 * The counter saturation bench (tb/lpm_regs_tb.sh) tests the register file alone, since sign-off's bench may not force inside the design; sign-off's coverage therefore still misses the saturation branch.
 * The antenna figures in each LEF cover the level's own wiring on a pin's net up to the first cell, and leave out the metal inside the SRAMs and partitions on that net. No signal pin of the top reaches a partition or SRAM pin directly, so the top's figures are complete today.
+* Each LEF gives a pin's gate and diffusion areas on the pin's own layer, whatever metal the level's wiring climbs before it reaches them. A partition input that reaches its diode only through Metal4 is thus taken as protected from Metal2 up by sign-off's antenna check at the top and by the top's repair; two such nets break the kit's ratio at the top (Open). Whether any input of the top's own LEF is of that kind was not checked.
 * The top's taps check (``make selftest-taps``) fails on release 1.0's views only where copies of them are given (``TAPS_RELEASE_*``), since a fresh build folder holds none.
 * The release commit's build/stage_times.csv gives each level's synthesis a wall time equal to the clock's epoch seconds (85f3527 halved the escape of the start time in the synthesis rule). The end times are right; main's rule is fixed (af59b25).
 * The top's setup slack rose from +0.109 ns (release 1.0) to +0.300 ns, and its excepted endpoints fell from 4412 to 4406 and its timed endpoints from 27,048 to 27,045. The 744 partition-input diodes that the top no longer places (about 0.83 pF) may account for part of the slack; the worst paths and the six endpoints were not traced.
