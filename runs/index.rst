@@ -1066,3 +1066,143 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - drc, routing, LVS clean
      - 398,018
+   * - 022-release
+     - 7851146
+     - lpm_level
+     - global route, after repair
+     - +0.237
+     - 0.00
+     - +0.147
+     - 0
+     -  
+     - 376,102
+   * - 022-release
+     - 7851146
+     - lpm_level
+     - detailed route, 14 passes
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 022-release
+     - 7851146
+     - lpm_level
+     - ECO stage, final database extracted
+     - +0.099
+     - 0.00
+     - +0.049
+     -  
+     - 0 markers
+     -  
+   * - 022-release
+     - 7851146
+     - lpm_level
+     - make signoff from a clean clone: SIGNOFF PASS, lock and record passed
+     - +0.149
+     -  
+     - +0.049
+     -  
+     - drc, routing, LVS clean
+     - 376,693
+   * - 022-release
+     - 7851146
+     - lpm_top
+     - global route, after repair
+     - +0.327
+     - 0.00
+     - +0.051
+     - 0
+     -  
+     - 397,085
+   * - 022-release
+     - 7851146
+     - lpm_top
+     - detailed route, 10 passes
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 022-release
+     - 7851146
+     - lpm_top
+     - ECO stage, final database extracted
+     - +0.300
+     - 0.00
+     - +0.067
+     -  
+     - 0 markers
+     -  
+   * - 022-release
+     - 7851146
+     - lpm_top
+     - make signoff from a clean clone: SIGNOFF PASS, lock and record passed
+     - +0.300
+     -  
+     - +0.082
+     -  
+     - drc, routing, LVS clean
+     - 398,018
+   * - 022-release
+     - 7851146
+     - lpm_level
+     - signoff run --release on the same build: SIGNOFF PASS
+     - +0.149
+     -  
+     - +0.049
+     -  
+     - drc, routing, LVS clean
+     - 376,693
+   * - 022-release
+     - 7851146
+     - lpm_top
+     - signoff run --release on the same build: SIGNOFF PASS
+     - +0.300
+     -  
+     - +0.082
+     -  
+     - drc, routing, LVS clean
+     - 398,018
+   * - 022-release
+     - 7851146
+     - lpm_level
+     - strict antenna deck
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 022-release
+     - 7851146
+     - lpm_top
+     - strict antenna deck, partitions inside
+     -  
+     -  
+     -  
+     -  
+     - 20 markers
+     -  
+   * - 022-release
+     - 7851146
+     - lpm_level
+     - the kit's extra DRC rules
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 022-release
+     - 7851146
+     - lpm_top
+     - the kit's extra DRC rules, partitions as black boxes
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  

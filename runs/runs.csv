@@ -117,3 +117,17 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 021-release-candidate,5b87a36,lpm_top,grt_repaired,0.327,0.00,0.051,0,,397085
 021-release-candidate,5b87a36,lpm_top,eco_final_extracted,0.300,0.00,0.067,,0,
 021-release-candidate,5b87a36,lpm_top,signoff_fail_record,0.300,,0.082,,0,398018
+022-release,7851146,lpm_level,grt_repaired,0.237,0.00,0.147,0,,376102
+022-release,7851146,lpm_level,detailed_route_14_passes,,,,,0,
+022-release,7851146,lpm_level,eco_final_extracted,0.099,0.00,0.049,,0,
+022-release,7851146,lpm_level,signoff_pass,0.149,,0.049,,0,376693
+022-release,7851146,lpm_top,grt_repaired,0.327,0.00,0.051,0,,397085
+022-release,7851146,lpm_top,detailed_route_10_passes,,,,,0,
+022-release,7851146,lpm_top,eco_final_extracted,0.300,0.00,0.067,,0,
+022-release,7851146,lpm_top,signoff_pass,0.300,,0.082,,0,398018
+022-release,7851146,lpm_level,signoff_release_pass,0.149,,0.049,,0,376693
+022-release,7851146,lpm_top,signoff_release_pass,0.300,,0.082,,0,398018
+022-release,7851146,lpm_level,antenna_strict_deck,,,,,0,
+022-release,7851146,lpm_top,antenna_strict_deck,,,,,20,
+022-release,7851146,lpm_level,extra_drc_rules,,,,,0,
+022-release,7851146,lpm_top,extra_drc_rules,,,,,0,

@@ -2,42 +2,43 @@
 
 Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router, in IHP SG13G2 at 115 MHz. It accepts one lookup per cycle (32-bit destination, 16-bit tag) and returns the 32-bit next-hop entry 30 cycles later. The hardened top level `lpm_top` holds the root table, the next-hop table, the fence table, the image walker, the APB registers and the March C- memory BIST controller, and four placements of one hardened trie-level partition `lpm_level` (`u_level2` to `u_level5`), each with four 512x64 SEC-DED node banks. There are 18 SRAM macros in all.
 
-![lpm_top from its GDS on run 021 (5b87a36): the four partitions with their banks, the band with the root and next-hop tables, and the lookup's path from the west edge to the east; the supply grid above Metal5 and the fill are hidden (make picture-lpm_top)](runs/lpm_top-run021.png)
+![lpm_top from its GDS on run 022 (release 1.1, 7851146): the four partitions with their banks, the band with the root and next-hop tables, and the lookup's path from the west edge to the east; the supply grid above Metal5 and the fill are hidden (make picture-lpm_top)](runs/lpm_top-run022.png)
 
-**Release 1.0 is commit 755efb3.** One `make signoff` from a clean checkout of it (run 018, 8 threads, 4 h 38 min) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner, and again with `--release` on the same build; every one of the project's own checks passed on the same build, and signoff/pending was empty. "Sancerre-LPM release 1.0" (doc/) gives the verdicts, the own checks, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
+**Release 1.1 is commit 7851146.** One `make signoff` from a clean clone of it, beside the locked limits, into an empty build folder (run 022, 10 threads, 4 h 42 min, alone on the machine) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner, with the lock and record checks passing, and again with `--release` on the same build; every one of the project's own checks passed on the same build except one: the strict copy of the kit's antenna deck marks two nets on the top's GDS with the partitions inside (ratios near 508 and 593 against 200, each from a top buffer into a partition input whose diode the partition joins only through Metal4), so `make signoff` exited 1, and the row stays in signoff/pending with its figures and cause. "Sancerre-LPM releases" (doc/), Release 1.1, gives what changed since release 1.0 and why, the verdicts, the own checks, the pending list, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
 
-Main has since changed the hand-off at its causes, with no RTL change: antenna figures on every signal pin of both LEFs, diodes at the partitions' inputs only where the top's antenna check asks for them, an antenna margin in both ECO stages, supply taps that a TopMetal2 wire of the chip can reach from the die edge, and the partition's sign-off fed where the top's vias land on its TopMetal1 straps. Run 021, a `make signoff` from a clean clone of 5b87a36 with these changes, gave SIGNOFF PASS at `lpm_level` (lock check passed) and failed `lpm_top` on its record check alone, because runs/signoff.csv still held release 1.0's figures and the top's setup slack rose from +0.109 to +0.300 ns (runs/021-release-candidate.rst). Release 1.1 waits for the renewed record and a clean run of its commit.
+Release 1.1 changes the hand-off at its causes, with release 1.0's RTL: antenna figures on every signal pin of both LEFs, diodes at the partitions' inputs only where the top's antenna check asks for them (none in run 022, where release 1.0 placed 744), an antenna margin in both ECO stages, supply taps that a TopMetal2 wire of the chip can reach from the die edge, and the partition's sign-off fed where the top's vias land on its TopMetal1 straps. Release 1.0 is commit 755efb3 (run 018), with its section in the same document.
 
 ## Targets
 
-Each measured figure names the run and the commit that made it. Run 018 is release 1.0's `make signoff` (runs/018-release.rst).
+Each measured figure names the run and the commit that made it. Run 022 is release 1.1's `make signoff` (runs/022-release.rst).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | sign-off WNS +0.187 ns in every mode (SIGNOFF PASS) | run 018, 755efb3 |
-| core clock, top | 8.695 ns | sign-off WNS +0.109 ns in every mode (SIGNOFF PASS) | run 018, 755efb3 |
-| hold at the fast corner | no violation | partition +0.049 ns, top +0.081 ns at sign-off | run 018, 755efb3 |
-| flat timing (both netlists and SPEF together) | met in every mode and corner | 6 of 6 mode and corner runs pass, setup +0.109 ns, hold +0.049 ns (`make check-flat-timing`) | run 018, 755efb3 |
-| partition latency, `in_` to `out_` | at most 6 cycles | 5 (`bench_latency_cycles`) | run 018, 755efb3 |
-| throughput, no rebuild | 1000 lookups per kcycle | 1000 (`bench_lookups_per_kcycle`) | run 018, 755efb3 |
-| throughput during a rebuild | at least 875 lookups per kcycle | 981 (`bench_rebuild_lookups_per_kcycle`) | run 018, 755efb3 |
-| partition utilization | 56% on the routed database | 58.51%: 16,716 cells, 376,546 um2 over 643,558 um2 of core less the four banks (`make check-util-lpm_level`) | run 018, 755efb3 |
-| outline | partition at most 1,267,000 um2, top at most 6,545,000 um2 | 1,243,967 um2 and 6,467,501 um2 (sign-off's `die_area_um2`) | run 018, 755efb3 |
+| core clock, partition (slow corner, 5% derates, 0.25 ns uncertainty) | 8.695 ns | sign-off WNS +0.149 ns in every mode (SIGNOFF PASS) | run 022, 7851146 |
+| core clock, top | 8.695 ns | sign-off WNS +0.300 ns in every mode (SIGNOFF PASS) | run 022, 7851146 |
+| hold at the fast corner | no violation | partition +0.049 ns, top +0.082 ns at sign-off | run 022, 7851146 |
+| flat timing (both netlists and SPEF together) | met in every mode and corner | 6 of 6 mode and corner runs pass, setup +0.205 ns, hold +0.049 ns (`make check-flat-timing`) | run 022, 7851146 |
+| partition latency, `in_` to `out_` | at most 6 cycles | 5 (`bench_latency_cycles`) | run 022, 7851146 |
+| throughput, no rebuild | 1000 lookups per kcycle | 1000 (`bench_lookups_per_kcycle`) | run 022, 7851146 |
+| throughput during a rebuild | at least 875 lookups per kcycle | 981 (`bench_rebuild_lookups_per_kcycle`) | run 022, 7851146 |
+| partition utilization | 56% on the routed database | 58.53%: 16,742 cells, 376,693 um2 over 643,558 um2 of core less the four banks (`make check-util-lpm_level`) | run 022, 7851146 |
+| outline | partition at most 1,267,000 um2, top at most 6,545,000 um2 | 1,243,967 um2 and 6,467,501 um2 (sign-off's `die_area_um2`) | run 022, 7851146 |
 | plain top-level channels | at most 40 um | 39.84 um by construction | runs/009, 1232763 |
-| sizes | about 77,000 cells and 18 SRAMs as placed | partition 9,976 cells after synthesis and 16,716 placed; top's own logic 18,265 after synthesis and 25,197 placed; 92,061 placed in all (four partitions and the top), with 18 SRAMs. Placed counts include 1,988 antenna diodes and the tie cells, and leave out fill ("Sancerre-LPM specification", Window depth and cells) | run 018, 755efb3 |
-| cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.173 ns (slow) and +0.108 ns (fast) (`make check-clock-skew`) | run 018, 755efb3 |
-| static IR drop | 0.6% partition, 1.0% top; the sum within 2% of 1.2 V at 1.25 times peak | partition VDD 0.064%, VSS 0.053%; top VDD 0.533%, VSS 0.499% with the partitions' power; the sum at 1.25 times peak 0.745% (VDD) and 0.691% (VSS) (runs/018-power-lpm_level.rst, runs/018-power-lpm_top.rst) | run 018, 755efb3 |
-| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | worst Metal1 at 31.4% (partition) and 30.5% (top) of the bar (`check/em.py` on sign-off's current files) | run 018, 755efb3 |
-| clock trunks | twice minimum width and spacing | 0 misses at both levels, closest neighbour 0.420 um (`check/clock_width.tcl`) | run 018, 755efb3 |
-| DRC, LVS, antennas | clean | drc, routing, LVS and antennas clean at sign-off at both levels (the top with the partition's GDS inside). The kit's extra DRC rules (862): 0 markers at both levels, each run alone on the release GDS. Not met: a stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it, marks 8 nets over the ratio of 200 (partition 6, at 200.5 to 241.5; top 2, at 200.3 and 253.3) that sign-off's check_antennas passes (runs/018-extra-drc-and-antennas.rst) | run 018, 755efb3 |
-| BIST on all 18 macros in the final netlist | passes | the top's and the four partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`, 3 of 3 cases): all 18 fail bits clear, an injected stuck bit sets its macro's bit alone, `BIST_INVERT` sets all 18 | run 018, 755efb3 |
-| mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 killed (19 of 20 control); the survivors are argued equivalent in "Sancerre-LPM status", Mutants argued equivalent | run 018, 755efb3 |
+| sizes | about 77,000 cells and 18 SRAMs as placed | partition 9,976 cells after synthesis and 16,742 placed; top's own logic 18,265 after synthesis and 24,478 placed; 91,446 placed in all (four partitions and the top), with 18 SRAMs. Placed counts include 1,377 antenna diodes (269 a partition, 301 at the top) and the tie cells, and leave out fill ("Sancerre-LPM specification", Window depth and cells) | run 022, 7851146 |
+| cross-level clock arrival | partitions' registers within 300 ps of the top's | at most +0.172 ns (slow) and +0.107 ns (fast) (`make check-clock-skew`) | run 022, 7851146 |
+| static IR drop | 0.6% partition, 1.0% top; the sum within 2% of 1.2 V at 1.25 times peak | partition VDD 0.077%, VSS 0.065%, fed at the top's 22 via landings per rail on its TopMetal1 straps; top VDD 0.513%, VSS 0.508% with the partitions' power; the sum at 1.25 times peak 0.738% (VDD) and 0.716% (VSS) (runs/022-power-lpm_level.rst, runs/022-power-lpm_top.rst) | run 022, 7851146 |
+| supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | worst Metal1 at 31.9% (partition) and 36.0% (top) of the bar; the partition's TopMetal1 straps at 2.7% (`check/em.py` on sign-off's current files) | run 022, 7851146 |
+| supply taps | reachable by the chip's grid | one pin per rail with ten TopMetal2 ports, each on its die edge with a clear path to it in the final database and the LEF (`make check-taps`: 20 taps, 0 misses) | run 022, 7851146 |
+| clock trunks | twice minimum width and spacing | 0 misses at both levels, closest neighbour 0.420 um (`check/clock_width.tcl`) | run 022, 7851146 |
+| DRC, LVS, antennas | clean | drc, routing, LVS and antennas clean at sign-off at both levels (the top with the partition's GDS inside, its antenna check judging the top's wires into the partitions by the partition's LEF figures). A stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it: 0 markers on the partition's GDS (release 1.0: 72 marked gates), and not met at the top: 2 nets, 20 markers, ratios near 508 and 593 against 200, where sign-off's check passes them on the partition's LEF figures (runs/022-release.rst; release 1.0: 8 nets). The kit's extra DRC rules (862), on the release GDS one level at a time: partition 0 markers, top 0 markers. | run 022, 7851146 |
+| BIST on all 18 macros in the final netlist | passes | the top's and the four partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`, 3 of 3 cases): all 18 fail bits clear, an injected stuck bit sets its macro's bit alone, `BIST_INVERT` sets all 18 | run 022, 7851146 |
+| mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 killed (19 of 20 control); the survivors are argued equivalent in "Sancerre-LPM status", Mutants argued equivalent | run 022, 7851146 |
 
 ## Status
 
-Closed: the specification, the interface manual, the design review table, the integration notes, the protocol models, the RTL of both levels (frozen at 95568d1, with one later change and its reason in "Sancerre-LPM status"), both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, and sign-off of both levels from one clean `make signoff`.
+Closed: the specification, the interface manual, the design review table, the integration notes, the protocol models, the RTL of both levels (frozen at 95568d1, with one later change and its reason in "Sancerre-LPM status"), both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, sign-off of both levels from one clean `make signoff`, and release 1.1 with the hand-off changes ("Sancerre-LPM design review", Release 1.0 hand-off).
 
-Open: release 1.1. Run 021 built main's hand-off changes from a clean clone and passed sign-off at the partition and every check at the top except the record, which must be renewed from that build before a clean run of the renewed commit can be the release. The strict antenna deck's eight nets of release 1.0 stay in signoff/pending until that release run's deck finds no marker at either level. "Sancerre-LPM status" gives these and the known weaknesses.
+Open: the strict antenna deck's two nets at the top (signoff/pending, row `lpm_top-antenna-strict`): the partition's LEF credits each input's diode on the pin's layer where the partition's wiring reaches it only through Metal4; the fix needs a new `make signoff`. "Sancerre-LPM status" gives this and the known weaknesses.
 
 ## Tools
 
@@ -72,7 +73,7 @@ Build outputs go to build/, which is never committed. A stage runs again when th
 
 ## Runs
 
-runs/index.rst lists every run with its stage in words, runs/runs.csv holds one row per stage reached, and runs/NNN-*.rst records each run that decided something. Release 1.0's run, the partition of run 019 (runs/019-antenna-eco.rst), whose ECO stage carries the antenna margin, and the trials and clean run of the hand-off changes (runs/020-handoff-trials.rst, runs/021-release-candidate.rst):
+runs/index.rst lists every run with its stage in words, runs/runs.csv holds one row per stage reached, and runs/NNN-*.rst records each run that decided something. Release 1.0's run, the partition of run 019 (runs/019-antenna-eco.rst), whose ECO stage carries the antenna margin, the trials and first clean run of the hand-off changes (runs/020-handoff-trials.rst, runs/021-release-candidate.rst), and release 1.1's run (runs/022-release.rst):
 
 | run | commit | level | stage | WNS (ns) | hold WNS (ns) | markers | area (um2) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -93,3 +94,17 @@ runs/index.rst lists every run with its stage in words, runs/runs.csv holds one 
 | 020-handoff-trials | 615406d | lpm_top | the new ECO stage on run 018's routed top | +0.110 | +0.072 | 0 markers |  |
 | 021-release-candidate | 5b87a36 | lpm_level | make signoff from a clean checkout: SIGNOFF PASS, lock passed | +0.149 | +0.049 | drc, routing, LVS clean | 376,693 |
 | 021-release-candidate | 5b87a36 | lpm_top | make signoff from a clean checkout: SIGNOFF FAIL on the record check alone | +0.300 | +0.082 | drc, routing, LVS clean | 398,018 |
+| 022-release | 7851146 | lpm_level | global route, after repair | +0.237 | +0.147 | overflow 0 | 376,102 |
+| 022-release | 7851146 | lpm_level | detailed route, 14 passes |  |  | 0 markers |  |
+| 022-release | 7851146 | lpm_level | ECO stage, final database extracted | +0.099 | +0.049 | 0 markers |  |
+| 022-release | 7851146 | lpm_level | make signoff from a clean clone: SIGNOFF PASS, lock and record passed | +0.149 | +0.049 | drc, routing, LVS clean | 376,693 |
+| 022-release | 7851146 | lpm_top | global route, after repair | +0.327 | +0.051 | overflow 0 | 397,085 |
+| 022-release | 7851146 | lpm_top | detailed route, 10 passes |  |  | 0 markers |  |
+| 022-release | 7851146 | lpm_top | ECO stage, final database extracted | +0.300 | +0.067 | 0 markers |  |
+| 022-release | 7851146 | lpm_top | make signoff from a clean clone: SIGNOFF PASS, lock and record passed | +0.300 | +0.082 | drc, routing, LVS clean | 398,018 |
+| 022-release | 7851146 | lpm_level | signoff run --release on the same build: SIGNOFF PASS | +0.149 | +0.049 | drc, routing, LVS clean | 376,693 |
+| 022-release | 7851146 | lpm_top | signoff run --release on the same build: SIGNOFF PASS | +0.300 | +0.082 | drc, routing, LVS clean | 398,018 |
+| 022-release | 7851146 | lpm_level | strict antenna deck |  |  | 0 markers |  |
+| 022-release | 7851146 | lpm_top | strict antenna deck, partitions inside |  |  | 20 markers: 4 gate shapes of 2 nets |  |
+| 022-release | 7851146 | lpm_level | the kit's extra DRC rules |  |  | 0 markers |  |
+| 022-release | 7851146 | lpm_top | the kit's extra DRC rules, partitions as black boxes |  |  | 0 markers |  |
