@@ -9,12 +9,16 @@ file mkdir $report_dir
 read_flat_constraints $sdc
 check_parasitics
 
-# Case analysis stops at the top's BIST select register, so each partition's copy of it is held
-# as in the partition's own constraints. Otherwise the banks' BIST paths would be timed in
-# mission mode.
+# The top's constraints hold the mode at its own macros' A_BIST_EN pins, so each partition's
+# banks are held at theirs, as in the partition's own constraints. The BIST select registers'
+# paths stay timed at both levels.
 set partition_bist [dict get {func 0 shift 0 bist 1} $mode]
 foreach partition $partitions {
-  set_case_analysis $partition_bist [get_pins $partition/bist_en_q_reg/Q]
+  set bank_pins [get_pins $partition/*/A_BIST_EN]
+  if {[llength $bank_pins] != 4} {
+    error "$partition: [llength $bank_pins] bank macro A_BIST_EN pins, expected 4"
+  }
+  set_case_analysis $partition_bist $bank_pins
 }
 
 # slack of every path group, setup then hold

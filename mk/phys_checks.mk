@@ -156,7 +156,7 @@ selftest-flat: $(PHYS_SELFTEST)/out/lpm_level/parasitics/slow_1p08V_125C.spef \
     $(PHYS_SELFTEST)/out/lpm_top/parasitics/slow_1p08V_125C.spef
 	$(call phys_expect,fail,flat-missing-level,MODE=func CORNER=slow TOP_OUT=$(PHYS_SELFTEST)/out/lpm_top \
 	  LEVEL_OUT=$(PHYS_SELFTEST)/none REPORT_DIR=$(PHYS_SELFTEST)/flat $(CHECK_STA) check/flat_timing.tcl)
-	@sed 's|bist_en_reg/Q|bist_enable_reg/Q|' constraints/lpm_top/func.sdc > $(PHYS_SELFTEST)/func_unmatched.sdc
+	@sed 's|get_pins \*/A_BIST_EN\]|get_pins */A_BIST_ENABLE]|' constraints/lpm_top/func.sdc > $(PHYS_SELFTEST)/func_unmatched.sdc
 	$(call phys_expect,fail,flat-unmatched-sdc,MODE=func CORNER=slow SDC=$(PHYS_SELFTEST)/func_unmatched.sdc \
 	  TOP_OUT=$(PHYS_SELFTEST)/out/lpm_top LEVEL_OUT=$(PHYS_SELFTEST)/out/lpm_level REPORT_DIR=$(PHYS_SELFTEST)/flat \
 	  $(CHECK_STA) check/flat_timing.tcl)

@@ -144,6 +144,7 @@ module nexthop_stage #(
 
   sram_512x32 u_sram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       ((n1_read || n1_write) && !guard),
     .wen       (n1_write),
     .ren       (n1_read),

@@ -169,6 +169,7 @@ module root_stage (
 
   sram_256x64 u_sram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       ((r1_read || r1_write) && !guard),
     .wen       (r1_write),
     .ren       (r1_read),

@@ -1,5 +1,6 @@
 module sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -34,22 +35,9 @@ module sram_512x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // no access in the cycle before, of and after a change of A_BIST_EN
-  logic bist_en_last;
-  logic access_last;
-  logic changed_last;
-
-  always_ff @(posedge clk) begin
-    bist_en_last <= bist_en;
-    access_last <= men | bist_men;
-    changed_last <= bist_en != bist_en_last;
-  end
-
-  always_ff @(posedge clk) begin
-    if (bist_en != bist_en_last)
-      assert (!men && !bist_men && !access_last);
-    if (changed_last)
-      assert (!men && !bist_men);
-  end
+  // No access in the cycle before, of or after a change of A_BIST_EN. A core reset during
+  // BIST drops A_BIST_EN at once, so the check is off in reset.
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men));
+  assert property (@(posedge clk) disable iff (!rst_n) $changed($past(bist_en)) |-> !(men || bist_men));
 
 endmodule

@@ -13,8 +13,10 @@ set_timing_derate -late -net_delay 1.05
 # mission mode: scan shift off
 set_case_analysis 0 [get_ports scan_en]
 
-# mission mode: the banks stay on their functional port
-set_case_analysis 0 [get_pins bist_en_q_reg/Q]
+# mission mode: the banks stay on their functional port.
+# The mode is held at the macros' A_BIST_EN pins, where each macro picks its port, and not on
+# the registers that drive them, whose own paths are timed like any core path.
+set_case_analysis 0 [get_pins */A_BIST_EN]
 
 # drivers and loads at the top's channel wiring
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]

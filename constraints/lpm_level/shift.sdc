@@ -13,9 +13,11 @@ set_timing_derate -late -net_delay 1.05
 # scan shift enable held
 set_case_analysis 1 [get_ports scan_en]
 
-# The BIST select register is held off in shift, so that the banks never change port while
-# the chains shift.
-set_case_analysis 0 [get_pins bist_en_q_reg/Q]
+# The banks stay on their functional port in shift, so that they never change port while the
+# chains shift.
+# The mode is held at the macros' A_BIST_EN pins, where each macro picks its port, and not on
+# the registers that drive them, whose own paths are timed like any core path.
+set_case_analysis 0 [get_pins */A_BIST_EN]
 
 # drivers and loads at the top's channel wiring
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]

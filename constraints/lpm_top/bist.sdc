@@ -18,12 +18,11 @@ set_case_analysis 0 [get_ports test_mode]
 # memory test runs with scan shift off
 set_case_analysis 0 [get_ports scan_en]
 
-# memory test: the BIST select register puts every macro on its BIST port
-set_case_analysis 1 [get_pins bist_en_reg/Q]
-
-# The registers that drive the top macros' A_BIST_EN follow it and are held alike.
-set_case_analysis 1 [get_pins -of_objects [get_nets -of_objects [get_pins */A_BIST_EN]] \
-  -filter "direction == output"]
+# memory test: every top macro takes its BIST port.
+# The mode is held at the macros' A_BIST_EN pins, where each macro picks its port, and not on
+# the registers that drive them, whose own paths are timed like any core path.
+# The partitions' banks are held so by the partitions' own constraints.
+set_case_analysis 1 [get_pins */A_BIST_EN]
 
 # A partition's key leaves top-aligned, so the six low key bits that each level passes to
 # the next are always zero. They drive no path.

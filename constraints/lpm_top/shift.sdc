@@ -18,13 +18,12 @@ set_case_analysis 1 [get_ports test_mode]
 # scan shift enable held
 set_case_analysis 1 [get_ports scan_en]
 
-# The BIST select register is held off in shift, so that the macros never change port while
+# The top macros stay on their functional port in shift, so that they never change port while
 # the chains shift.
-set_case_analysis 0 [get_pins bist_en_reg/Q]
-
-# The registers that drive the top macros' A_BIST_EN follow it and are held alike.
-set_case_analysis 0 [get_pins -of_objects [get_nets -of_objects [get_pins */A_BIST_EN]] \
-  -filter "direction == output"]
+# The mode is held at the macros' A_BIST_EN pins, where each macro picks its port, and not on
+# the registers that drive them, whose own paths are timed like any core path.
+# The partitions' banks are held so by the partitions' own constraints.
+set_case_analysis 0 [get_pins */A_BIST_EN]
 
 # A partition's key leaves top-aligned, so the six low key bits that each level passes to
 # the next are always zero. They drive no path.

@@ -100,7 +100,7 @@ proc scaled_rc {command arguments} {
 # Slew, capacitance and fanout repair with margins, since single routed nets exceed their
 # estimates by more than the fit (its median error is 12%). A pin that the flow's mode holds
 # constant passes no slew, so the pins of repair_free_pins (pin and value pairs) are freed while
-# it runs: the partition's registered BIST enable drives all four banks.
+# it runs: the macros' A_BIST_EN pins, where the mode is held.
 proc repair_design_margins {} {
   global repair_free_pins
   foreach pin $repair_free_pins {

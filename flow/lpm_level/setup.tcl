@@ -15,8 +15,8 @@ set keepout_y $row_height
 set reset_roots {rst_n}
 # Metal5 capacitance fitted to the extraction of the first full pass; resistance the platform's
 set estimate_layer_rc {{Metal5 6.84051E-04 1.814E-04}}
-# the registered BIST enable, constant in func, drives the four banks' A_BIST_EN
-set repair_free_pins {{bist_en_q_reg/Q 0}}
+# the four banks' A_BIST_EN pins hold the mode, yet their net is repaired for slew like any other
+set repair_free_pins {{*/A_BIST_EN 0}}
 
 # Supply straps on TopMetal1. The offset keeps the die width less twice the offset at 1623.04 um
 # modulo the pitch, as on the first 1650.24 um outline, so that the top's mirrored rows keep

@@ -23,10 +23,10 @@ set place_pad_cells 2
 # Metal4, Metal5 and TopMetal1 capacitance fitted to the extraction of the first full pass, with
 # the platform's resistance; TopMetal1 has none in the platform, so its resistance is the kit's
 # 0.018 ohm per square at the 1.64 um minimum width
-# The BIST select register and its copy beside the next-hop SRAMs are constants in the flow's mode,
-# yet drive every macro's A_BIST_EN and the partitions' BIST enables: sign-off read 18 slew pins on
-# these nets, up to 5.95 ns at the SRAMs against 1 ns (run 013), so repair sees them freed.
-set repair_free_pins {{bist_en_reg/Q 0} {u_nexthop.bist_en_q_reg/Q 0}}
+# The top macros' A_BIST_EN pins hold the mode, and sign-off judges slew at a held pin: it read
+# 18 slew pins on the BIST enables' nets, up to 5.95 ns at the SRAMs against 1 ns (run 013), when
+# they were held constant, so repair sees those pins freed.
+set repair_free_pins {{*/A_BIST_EN 0}}
 
 set estimate_layer_rc {{Metal4 6.31424E-04 1.975E-04} {Metal5 6.84051E-04 2.175E-04}
   {TopMetal1 1.098E-05 1.247E-04}}
