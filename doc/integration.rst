@@ -180,7 +180,7 @@ Clocks
      - 20 MHz
      - APB clock, asynchronous to ``clk``
 
-The block's timing assumes 0.25 ns of setup and 0.05 ns of hold uncertainty at its clock pins, and 5% of on-chip variation on cells and nets. Both clocks must run during a reset and its release, because the resets are released through synchronizers and the APB side must see a core reset. Memory BIST runs on ``clk`` at full speed.
+The block's timing assumes 0.25 ns of setup and 0.05 ns of hold uncertainty at its clock pins, and 5% of on-chip variation on cells and nets. Both clocks must run during a reset and its release, because the resets are released through synchronizers and the APB side must see a core reset. Either clock may be stopped while no APB transfer is open and no reset is asserted or being released. Memory BIST runs on ``clk`` at full speed.
 
 Port timing
 -----------
@@ -478,7 +478,7 @@ A subtree is changed while lookups run by writing a new copy of it and committin
 #. Write any new next-hop entries into unused indexes.
 #. Write the subtree's root word with version *v* + 1.
 
-Lookups accepted before the root write use the old tree, and those accepted after it the new one. The block enforces the ordering and the hold after each commit itself, and the arrays and next-hop entries freed by the commit may be written again at once. Software keeps the map of free arrays and indexes and each subtree's version in its shadow copy. During a rebuild the block accepts at least 7 lookups in any 8 cycles.
+Lookups accepted before the empty pipeline slot that carries the root write use the old tree, and those accepted after it the new one. The block enforces the ordering and the hold after each commit itself, and the arrays and next-hop entries freed by the commit may be written again at once. Software keeps the map of free arrays and indexes and each subtree's version in its shadow copy. During a rebuild the block accepts at least 7 lookups in any 8 cycles.
 
 Errors and fences
 ~~~~~~~~~~~~~~~~~

@@ -144,7 +144,7 @@ Lookups
 
 A lookup is accepted in each cycle in which ``lkp_valid`` and ``lkp_ready`` are high. Its result appears on ``res_valid``, ``res_tag`` and ``res_nexthop`` exactly 30 cycles later: a lookup accepted in cycle *c* gives ``res_valid`` high in cycle *c* + 30. Results leave in the order of acceptance, one per accepted lookup, and ``res_valid`` is never high in any other cycle. ``res_tag`` and ``res_nexthop`` are zero while ``res_valid`` is low. ``lkp_valid`` may be dropped at any time and ``lkp_dst`` and ``lkp_tag`` may change while ``lkp_ready`` is low.
 
-``lkp_ready`` is high in a cycle when all of these hold: the core is out of reset, the ``ENABLE`` bit is set, no memory BIST is running or waiting to start, and the top has not chosen this cycle as a bubble. A bubble is an empty pipeline slot that a waiting write uses (root write, root scrub or next-hop write), or that lets a partition's pending rewrite retire. The top inserts at most one bubble in any eight consecutive cycles. With ``ENABLE`` set and no BIST, ``lkp_ready`` is therefore high in at least 7 of any 8 consecutive cycles, and in every cycle when no write is waiting. ``lkp_ready`` depends on no input of the same cycle.
+``lkp_ready`` is high in a cycle when all of these hold: the core is out of reset, the ``ENABLE`` bit is set, no memory BIST is running or waiting to start, and the top has not chosen this cycle as a bubble. A bubble is an empty pipeline slot that a waiting write uses (root write, root scrub or next-hop write), or that lets a partition's pending rewrite retire. The top inserts at most one bubble in any eight consecutive cycles. With ``ENABLE`` set and no BIST, ``lkp_ready`` is therefore high in at least 7 of any 8 consecutive cycles, and in every cycle when no write is waiting and every credit is home. ``lkp_ready`` depends on no input of the same cycle.
 
 The result of a lookup for destination *d* is found as follows. The tables are described under `Image`_.
 
@@ -156,7 +156,7 @@ The result of a lookup for destination *d* is found as follows. The tables are d
 #. Otherwise, if the node's next-hop-valid flag is set, its next-hop index becomes the best index. If its child-valid flag is set and *k* < 5, the walk goes on at level *k* + 1 with the node's child-array index. Otherwise the walk ends with the best index.
 #. ``res_nexthop`` is the next-hop table entry at the result index.
 
-A word with one flipped bit is corrected before use, counted in ``CNT_CORRECTED`` and written back (a scrub), as described under `Scrubs`_. A lookup reads one root word and at most one node word at each level, so it can count at most one event at each of the five stages.
+A word with one flipped bit is corrected before use, counted in ``CNT_CORRECTED`` and written back (a scrub), as described under `Scrubs`_. A corrected word whose version differs is counted in both ``CNT_CORRECTED`` and ``CNT_MISMATCH``, and is written back as well. A lookup reads one root word and at most one node word at each level, so it adds at most one to each counter at each of the five stages.
 
 Image
 -----
@@ -243,7 +243,7 @@ Note that the all-zero word is a valid codeword. A read of a node that was never
 Host stream
 -----------
 
-The host writes the image on ``host_valid``, ``host_ready`` and ``host_data``. The stream is a sequence of bursts. Each burst is one header beat followed by its data beats. The first beat after a core reset, after BIST and after the last data beat of a burst is a header.
+The host writes the image on ``host_valid``, ``host_ready`` and ``host_data``. ``host_valid`` may be dropped at any time, and ``host_data`` may change while ``host_ready`` is low. The stream is a sequence of bursts. Each burst is one header beat followed by its data beats. The first beat after a core reset, after BIST and after the last data beat of a burst is a header.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -259,7 +259,7 @@ The host writes the image on ``host_valid``, ``host_ready`` and ``host_data``. T
    * - 31:11
      - zero
    * - 10:0
-     - start address
+     - start address, taken modulo the table's size
 
 The data beats write consecutive addresses from the start address upwards, wrapping at the table's size. A root or node data beat carries the data bits in ``host_data[56:0]``, and the top computes the check bits; ``host_data[63:57]`` is ignored. A next-hop data beat carries the entry in ``host_data[31:0]``; ``host_data[63:32]`` is ignored. A header with any other table code is counted in ``CNT_HOST_ERRORS`` and its data beats are taken and discarded. A header with a count of zero writes nothing.
 
@@ -271,7 +271,7 @@ Writes take effect in stream order with these rules:
 * After a commit's root write, no write of any kind leaves the top for 32 cycles (the hold). The hold is longer than the time from a root read to the next-hop read of the same lookup (25 cycles), so a lookup that read the old root word reads only old nodes and old next-hop entries.
 * ``host_ready`` is low while the walker waits under these rules.
 
-A rebuild of subtree *s* is therefore: write the new nodes of version *v*\ +1 into child arrays that no live root or node points to, write any new next-hop entries into unused indexes, then write ``root[s]`` with version *v*\ +1. Lookups accepted before the commit's root write use only the old version, and those accepted after it only the new one. The arrays and next-hop entries that the commit freed may be written again once the hold has passed. An image loaded after a reset or BIST is written the same way, and each of its root writes sets its subtree's version in the fence table.
+A rebuild of subtree *s* is therefore: write the new nodes of version *v*\ +1 into child arrays that no live root or node points to, write any new next-hop entries into unused indexes, then write ``root[s]`` with version *v*\ +1. Lookups accepted before the empty slot that carries the commit's root write use only the old version, and those accepted after it only the new one. The arrays and next-hop entries that the commit freed may be written again once the hold has passed. An image loaded after a reset or BIST is written the same way, and each of its root writes sets its subtree's version in the fence table.
 
 A node or next-hop write into a table that live lookups read (an update in place) is seen by every lookup that reads the word after the write is performed, and by none before. Which lookups those are is not specified.
 
@@ -340,7 +340,7 @@ Writing ``CMD.BIST_START`` requests BIST. The top then lets the walker finish it
      - down
      - r0
 
-Data backgrounds are all zeros and all ones. The four partitions are tested in parallel, bank 0 to bank 3 in turn, then the root table, then the next-hop table. Each read is compared with its expected background. With ``CTRL.BIST_INVERT`` set, the expected data is inverted, so every compare fails. At the end ``BIST_RESULT`` holds one fail bit per macro, ``STATUS.BIST_DONE`` is set, and the ``ENABLE`` bit, the fence table, the ``ROOT_ERROR`` flags and the walker are cleared. BIST overwrites the image, so the host must load a full image before software sets ``ENABLE`` again. BIST takes about 28,200 cycles.
+Data backgrounds are all zeros and all ones. The four partitions are tested in parallel, bank 0 to bank 3 in turn, then the root table, then the next-hop table. Each read is compared with its expected background. With ``CTRL.BIST_INVERT`` set, the expected data is inverted, so every compare fails. ``BIST_INVERT`` is applied to each compare as it is made. At the end ``BIST_RESULT`` holds one fail bit per macro, ``STATUS.BIST_DONE`` is set, and the ``ENABLE`` bit, the fence table, the ``ROOT_ERROR`` flags and the walker are cleared. BIST overwrites the image, so the host must load a full image before software sets ``ENABLE`` again. BIST takes about 28,200 cycles.
 
 APB registers
 -------------
@@ -365,7 +365,7 @@ Every register lives in the core domain and is reset by ``rst_n``. The APB side 
    * - 0x008
      - ``STATUS``
      - r
-     - 0 ``BIST_BUSY`` (requested or running), 1 ``BIST_DONE``, 2 ``WALKER_IDLE`` (at a header, no write waiting, every credit home)
+     - 0 ``BIST_BUSY`` (requested or running), 1 ``BIST_DONE`` (cleared by ``BIST_START``), 2 ``WALKER_IDLE`` (at a header, no write waiting, every credit home)
    * - 0x00C
      - ``BIST_RESULT``
      - r
@@ -419,7 +419,7 @@ Every register lives in the core domain and is reset by ``rst_n``. The APB side 
      - r
      - set when a lookup reads an uncorrectable root word of subtree 32n+i, cleared by a commit to it
 
-The counters are 32 bits wide and saturate at all ones. An error event is counted one or two cycles after the lookup meets it, and a fence as given under Fences. An event counted in the cycle of ``COUNTERS_CLEAR`` is lost. Each adds up to five events a cycle, one from the root stage and one from each partition (``CNT_FENCES`` up to four). ``COUNTERS_CLEAR`` clears all five counters. While BIST runs, ``CTRL.ENABLE`` reads 0 and writes to it are ignored, and a second ``BIST_START`` is ignored.
+The counters are 32 bits wide and saturate at all ones. An error event is counted one or two cycles after the lookup meets it, and a fence as given under Fences. An event counted in the cycle of ``COUNTERS_CLEAR`` is lost. Each adds up to five events a cycle, one from the root stage and one from each partition (``CNT_FENCES`` up to four). ``COUNTERS_CLEAR`` clears all five counters. From ``BIST_START`` until BIST ends (while ``BIST_BUSY`` is set), ``CTRL.ENABLE`` reads 0 and writes to it are ignored, and a second ``BIST_START`` is ignored.
 
 Resets
 ------
@@ -439,9 +439,11 @@ Resets
 
 The image counts as invalid after a core reset, because ``ENABLE`` is cleared. A core reset is asynchronous to the SRAMs' clock, so a table write in flight when it asserts may be corrupted, and a core reset during BIST drops ``A_BIST_EN`` without the quiet cycles around it. Both are harmless because the host must load a full image after a core reset in any case. An APB reset alone leaves the tables untouched. Both resets are asserted asynchronously. The core reset is released through a synchronizer, and ``lkp_ready`` and ``host_ready`` are low while it is asserted and for 3 ``clk`` cycles after ``rst_n`` rises.
 
-An APB access while the core is in reset ends with ``apb_pslverr`` and changes nothing. The APB side sees the core reset through a two-stage synchronizer and holds that view for 3 more ``pclk`` cycles, so after a core reset alone this also holds for an access that starts within 3 ``pclk`` cycles after ``rst_n`` rises. When both resets are released together, the APB side waits for its own synchronizers to settle, and the first access after both then completes normally. A transfer in progress when the core reset asserts ends with ``apb_pslverr``, except one that the core had already answered: a transfer that completes within 3 ``pclk`` cycles after ``rst_n`` falls may end normally with read data from before the reset. Whether a write took effect before the reset does not matter, since the reset clears every register.
+An APB access while the core is in reset ends with ``apb_pslverr`` and changes nothing. The APB side sees the core reset through a two-stage synchronizer and holds that view for 3 more ``pclk`` cycles, so after a core reset alone this also holds for an access that starts within 3 ``pclk`` cycles after ``rst_n`` rises. An access that starts 2 ``clk`` cycles plus 4 ``pclk`` cycles or more after ``rst_n`` rises completes normally, and one that starts between those two times may end either way. When both resets are released together, the APB side waits for its own synchronizers to settle, and the first access after both then completes normally. The releases count as together when ``presetn`` rises no earlier than ``rst_n``. When ``presetn`` rises 3 ``pclk`` cycles or more before ``rst_n``, the rule for a core reset alone applies, and in between an access that starts within 3 ``pclk`` cycles after ``rst_n`` rises may end either way. A transfer in progress when the core reset asserts ends with ``apb_pslverr``, except one that the core had already answered: a transfer that completes within 3 ``pclk`` cycles after ``rst_n`` falls may end normally with read data from before the reset. Whether a write took effect before the reset does not matter, since the reset clears every register.
 
 An APB reset alone leaves every setting, counter and the image intact. A transfer in progress when ``presetn`` asserts is abandoned: its write may or may not take effect, and no response is given. Lookups and the host stream go on unaffected.
+
+The reset rules in this section hold while the ``clk`` period is no longer than the ``pclk`` period, as it is in every mode.
 
 Partition ports
 ---------------

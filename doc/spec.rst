@@ -321,7 +321,7 @@ Each budget is measured from the mean clock arrival at the registers of its port
 
 The ``res_`` budget decided the next-hop stage. Read straight from the macro, the path would take 6.74 ns of derated access, an output buffer, 3.75 ns outside and 0.25 ns of uncertainty, about 10.9 ns against 8.695 ns. With the read-data register beside the macro and the ``res_`` register at the east edge, the output path holds only a clock-to-output delay and a buffer. The ``host_`` ports have the shortest inside budget and sit at the end of the 700 um centre channel, so their registers sit where the channel meets the band, and the 3.845 ns cover the run down the channel.
 
-Each partition port is registered inside the partition and faces a register in the top or in the neighbouring partition, so each path across the boundary is one register-to-register cycle. Of the 8.445 ns left after uncertainty, each end of such a path keeps 2.5 ns inside its partition and the channel between them gets 3.445 ns. Each partition port is therefore constrained with 5.9 ns of input or output delay. The partition's ``rst_n`` input keeps 6.195 ns inside (2.5 ns outside), because its tree reaches every register, and the top drives it from the core reset synchronizer over a buffered net of its own. The longest such path, from ``u_level3`` ``out_`` down the east margin to ``u_level4`` ``in_``, is about 1.1 mm (estimate).
+Each partition port is registered inside the partition and faces a register in the top or in the neighbouring partition, so each path across the boundary is one register-to-register cycle. Of the 8.445 ns left after uncertainty, each end of such a path keeps 2.5 ns inside its partition and the channel between them gets 3.445 ns. Each partition port is therefore constrained with 5.9 ns of input or output delay. The partition's ``rst_n`` input keeps 5.945 ns inside (2.5 ns outside), because its tree reaches every register, and the top drives it from the core reset synchronizer over a buffered net of its own. The longest such path, from ``u_level3`` ``out_`` down the east margin to ``u_level4`` ``in_``, is about 1.1 mm (estimate).
 
 Result bus
 ~~~~~~~~~~
