@@ -66,7 +66,8 @@
       "+test=bist",
       "+test=bist_invert",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=bist_reset"
     ]
   },
   "spec": "doc/spec.rst",

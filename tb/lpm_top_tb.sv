@@ -8,6 +8,12 @@ module lpm_top_tb;
   localparam real PCLK_NS = 20.0;
   localparam int SCRUB_SETTLE = 64;
 
+  // march c- test order, 10 accesses a word
+  localparam int BIST_BANK_CYCLES = 10 * 4 * 512;
+  localparam int BIST_ROOT_CYCLES = 10 * 256;
+  localparam int BIST_NEXTHOP_CYCLES = 10 * 512;
+  localparam int BIST_ENTRY_CYCLES = 64;
+
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_CMD = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -846,6 +852,7 @@ module lpm_top_tb;
 
   always @(negedge rst_n) begin
     core_reset_fall_ns = $realtime;
+    core_reset_fall_cycle = cycle;
     if (started) begin
       scoreboard.delete();
       special_armed = 1'b0;
@@ -866,6 +873,7 @@ module lpm_top_tb;
   bit apb_response_completed = 1'b0;
   realtime apb_completed_ns = 0.0;
   realtime core_reset_fall_ns = 0.0;
+  longint core_reset_fall_cycle = 0;
   event apb_go;
   event apb_done;
 
@@ -2211,6 +2219,77 @@ module lpm_top_tb;
       fail($sformatf("BIST_RESULT %05h with BIST_INVERT, every fail bit must be set", result));
   endtask
 
+  // lkp_ready and host_ready stay low while BIST runs
+  task automatic wait_in_bist(input longint last);
+    while (cycle < last) begin
+      @(negedge clk);
+      if (lkp_ready !== 1'b0 || host_ready !== 1'b0)
+        fail("lkp_ready or host_ready high while BIST runs");
+    end
+  endtask
+
+  // A core reset cuts BIST while one table is under test. The table's window is taken from the
+  // test order, with the drain and guard cycles before the first access allowed for at its start.
+  task automatic bist_cut_by_reset(input bit invert, input int first, input int length, input int switched,
+                                   input string label);
+    longint requested;
+    longint taken;
+    longint elapsed_min;
+    longint elapsed_max;
+    int changes;
+    logic [31:0] data;
+    apb_write(REG_CTRL, {30'b0, invert, 1'b0});
+    changes = sram_guard_pkg::bist_changes;
+    ready_low_only = 1'b1;
+    requested = cycle;
+    apb_write(REG_CMD, 32'h1);
+    taken = cycle;
+    apb_read(REG_STATUS, data);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("%s: STATUS reads %08h after BIST_START", label, data));
+
+    wait_in_bist(taken + first + length / 2 - 100);
+    apb_read(REG_STATUS, data);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("%s: STATUS reads %08h, BIST no longer running", label, data));
+    wait_in_bist(taken + first + length / 2);
+    if (sram_guard_pkg::bist_changes - changes < switched)
+      fail($sformatf("%s: %0d changes of A_BIST_EN, expected at least %0d", label,
+                     sram_guard_pkg::bist_changes - changes, switched));
+
+    // the reset cuts the guard cycles around the fall of A_BIST_EN
+    core_reset();
+    elapsed_min = core_reset_fall_cycle - taken;
+    elapsed_max = core_reset_fall_cycle - requested;
+    note($sformatf("%s: core reset %0d to %0d cycles after BIST_START", label, elapsed_min, elapsed_max));
+    if (elapsed_min < first + BIST_ENTRY_CYCLES || elapsed_max >= first + length)
+      fail($sformatf("%s: reset outside cycles %0d to %0d of BIST", label, first + BIST_ENTRY_CYCLES,
+                     first + length - 1));
+
+    // the macros' contents are undefined, so nothing of the image is known
+    shadow_power_up();
+    apb_check(REG_STATUS, 32'h4, {label, ": STATUS"});
+    apb_check(REG_BIST_RESULT, 0, {label, ": BIST_RESULT"});
+    check_after_core_reset(label);
+    wait_cycles(4 * BIST_ENTRY_CYCLES);
+    apb_check(REG_STATUS, 32'h4, {label, ": STATUS later"});
+    ready_low_only = 1'b0;
+  endtask
+
+  task automatic test_bist_reset();
+    power_on();
+    bist_cut_by_reset(1'b1, BIST_BANK_CYCLES, BIST_ROOT_CYCLES, 17, "reset in the root table's test");
+    bist_cut_by_reset(1'b0, BIST_BANK_CYCLES + BIST_ROOT_CYCLES, BIST_NEXTHOP_CYCLES, 18,
+                      "reset in the next-hop table's test");
+    small_image();
+    set_enable(1'b1);
+    for (int i = 0; i < 64 + loop_bound; i++)
+      queue_lookup(destination(8'hE0 + i % 8, i, random_below(64), i, random_below(64)), 0);
+    wait_results();
+    check_counters("lookups after BIST cut by a reset");
+    check_flags("lookups after BIST cut by a reset");
+  endtask
+
   // resets
   task automatic traffic(input bit on);
     if (on) begin
@@ -2511,6 +2590,7 @@ module lpm_top_tb;
       "errors": test_errors();
       "bist": test_bist();
       "bist_invert": test_bist_invert();
+      "bist_reset": test_bist_reset();
       "resets": test_resets();
       "apb": test_apb();
       default: fail($sformatf("unknown test '%s'", test_name));
