@@ -182,3 +182,28 @@ Release 1.0's hand-off views and sign-off records were read as chip integration 
      - medium
      - Open. The LEF should give each diffusion on the layer at which the pin's wiring first reaches it, or the partition's port diodes should join the pin below Metal4; either needs a new ``make signoff``. signoff/pending, row ``lpm_top-antenna-strict``.
      - ``make antenna-strict-lpm_top``
+
+BIST mode change
+----------------
+
+Two findings around the change of ``A_BIST_EN`` after release 1.1. BM-1 was shown by a bench case and BM-2 by reading the constraints. Both are fixed at their cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - cover
+   * - BM-1
+     - A core reset during BIST, while the root table or the next-hop table is under test, drops ``A_BIST_EN`` in mid-cycle after a BIST access. The guard assertion in ``sram_256x64`` or ``sram_512x32`` fired at the next ``clk`` edge and stopped the simulation, although the specification allows the reset and gives the macros' contents as undefined afterwards.
+     - medium
+     - Fixed. Both wrappers check the rule with the core reset as exemption, as ``level_bank`` does, and keep it in force outside reset.
+     - ``lpm_top_tb +test=bist_reset``
+   * - BM-2
+     - Each mode's constraints held the BIST select registers' outputs by case analysis, which removed every path that they launch: ``bist_en_reg`` to the partitions' ``bist_en`` and to the top stages' registers and guards, and inside the partition ``bist_en_q_reg`` to ``bist_en_qq_reg`` and the functional hold. A setup or hold miss on one of them would move ``A_BIST_EN`` by a cycle next to a BIST or functional access.
+     - medium
+     - Fixed. The constraints of every mode at both levels and the flat timing check hold the mode at the macros' ``A_BIST_EN`` pins, and the registers' paths are timed setup and hold in every mode and corner.
+     - sign-off timing at both levels, ``make check-flat-timing``

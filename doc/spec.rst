@@ -239,7 +239,7 @@ Clocking
      - 20 ns (50 MHz)
      - 50 ns (20 MHz)
 
-The two clocks are asynchronous. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns, with a 5% derate on cells and nets. Every mode is timed at the slow corner (1.08 V, 125 C) and at the fast corner, where hold is the main concern. Mode ``func`` is mission mode, ``shift`` shifts the scan chains and ``bist`` runs the memory BIST at core speed. Each mode has its own constraints, which hold ``scan_en``, ``test_mode`` and the flip-flop that drives ``A_BIST_EN`` by case analysis. The only paths between the clocks pass through the APB crossing and the synchronizer that carries the core reset state into ``apb_clk``. They are bounded by a maximum delay rather than cut.
+The two clocks are asynchronous. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns, with a 5% derate on cells and nets. Every mode is timed at the slow corner (1.08 V, 125 C) and at the fast corner, where hold is the main concern. Mode ``func`` is mission mode, ``shift`` shifts the scan chains and ``bist`` runs the memory BIST at core speed. Each mode has its own constraints, which hold ``scan_en``, ``test_mode`` and the macros' ``A_BIST_EN`` pins by case analysis, so the registers that drive ``A_BIST_EN`` are timed like any core path. The only paths between the clocks pass through the APB crossing and the synchronizer that carries the core reset state into ``apb_clk``. They are bounded by a maximum delay rather than cut.
 
 ``core_clk`` enters at the north edge in the centre channel and is rooted at the band's centre. The top's tree drives the four partition clock pins and the top's own sinks. Each partition builds its tree from its south-edge pin, and the top balances its branches against each partition's insertion delay as given in the partition's timing views. Inside the partition the read-data register of a bank must not receive its clock earlier than the bank's ``A_CLK``, because P2 has the least slack. A later arrival moves the difference into P3, which can afford it. ``apb_clk`` has a small separate tree near the west end of the band. Every partition port faces a register of the top or of the next partition, so at each corner the mean clock arrival at each partition's registers must lie within 300 ps of the mean at the top's own registers, the bar that sign-off sets for registers on port paths inside one level.
 
@@ -252,7 +252,7 @@ Resets
 
 ``rst_n`` and ``presetn`` each pass a ``reset_sync`` at the top, which asserts at once and releases after two clock edges. In ``test_mode`` the synchronizer is bypassed so that scan controls the reset. The synchronized core reset drives the partitions, where it is timed as a synchronous input. Flip-flops that hold control state have an asynchronous reset. Wide data registers that are written before they are read may have none.
 
-A core reset alone clears the lookup pipeline (lookups in flight give no result), the walker, the credits, the windows, the scrub entries, the fence table, the BIST controller and every register, including ``ENABLE``. The SRAMs keep their contents, but the image counts as invalid because ``ENABLE`` is clear, and the host must load it again before software sets ``ENABLE``. ``lkp_ready`` and ``host_ready`` stay low during the reset and for 3 ``clk`` cycles after ``rst_n`` rises (two synchronizer edges and the ready register). The APB side sees the core reset through a two-stage synchronizer and answers every access with ``apb_pslverr`` until it has seen the release. A transfer that is in progress when the core reset asserts ends with ``apb_pslverr``.
+A core reset alone clears the lookup pipeline (lookups in flight give no result), the walker, the credits, the windows, the scrub entries, the fence table, the BIST controller and every register, including ``ENABLE``. The SRAMs are not reset, though a write in flight or a BIST in progress leaves their contents undefined (see Memory BIST), and the image counts as invalid because ``ENABLE`` is clear, and the host must load it again before software sets ``ENABLE``. ``lkp_ready`` and ``host_ready`` stay low during the reset and for 3 ``clk`` cycles after ``rst_n`` rises (two synchronizer edges and the ready register). The APB side sees the core reset through a two-stage synchronizer and answers every access with ``apb_pslverr`` until it has seen the release. A transfer that is in progress when the core reset asserts ends with ``apb_pslverr``.
 
 An APB reset alone clears only the APB interface and its side of the crossing. Settings, counters and the image are kept, and lookups and the host stream go on. A transfer in progress is abandoned without a response. After the release the APB side waits five ``pclk`` edges for its synchronizers to settle, and it starts no request while it still sees the core's acknowledge, so the next transfer is served normally.
 

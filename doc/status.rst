@@ -6,7 +6,9 @@ This document keeps the state of the implementation between releases: what is cl
 RTL freeze
 ----------
 
-RTL freeze was declared at 95568d1, after both levels had been taken through GDS and ``signoff run`` on that RTL (runs 011 to 013). A later RTL change needs a reason from a report, a review or a failing test. One change has been made since. f7be3a8 adds a second request register to the fence table, so that its 256-way version read and its compare fall in separate cycles. The reason was the top's sign-off setup report of run 013, -0.543 ns on that path, which repair at the tree and at global route did not close. A trial at global route went from -0.242 to +0.318 ns (runs/014). The table now acts on a fence request two cycles after it arrives. The change was reviewed afresh ("Sancerre-LPM design review", Fence table request register), and the pipeline model now contains both request stages and passes ("Sancerre-LPM protocol models").
+RTL freeze was declared at 95568d1, after both levels had been taken through GDS and ``signoff run`` on that RTL (runs 011 to 013). A later RTL change needs a reason from a report, a review or a failing test. Two changes have been made since. f7be3a8 adds a second request register to the fence table, so that its 256-way version read and its compare fall in separate cycles. The reason was the top's sign-off setup report of run 013, -0.543 ns on that path, which repair at the tree and at global route did not close. A trial at global route went from -0.242 to +0.318 ns (runs/014). The table now acts on a fence request two cycles after it arrives. The change was reviewed afresh ("Sancerre-LPM design review", Fence table request register), and the pipeline model now contains both request stages and passes ("Sancerre-LPM protocol models").
+
+8e43f15 gives the guard assertions in ``sram_256x64`` and ``sram_512x32`` the core reset as exemption, as ``level_bank`` has. The reason was a failing bench case: a core reset during BIST, which the specification allows, fired them while the root or next-hop table was under test (``lpm_top_tb +test=bist_reset``, "Sancerre-LPM design review", BIST mode change). The change touches assertions alone, and the wrappers' new reset input drives nothing else. The partition's synthesized netlist is byte-identical. The top's has the same 3,023 flip-flops, but its logic is mapped differently (18,312 cells in the synthesis report against 18,271). The cause of that difference was not traced.
 
 Release 1.1
 -----------
