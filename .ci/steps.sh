@@ -31,6 +31,7 @@ step model-self-test python3 model/lpm_model.py --self-test
 step cases-reproduced cases_reproduced
 step counters sh tb/lpm_regs_tb.sh
 step counters-self-test sh tb/lpm_regs_tb.sh --self-test
+step sram-guard sh tb/sram_guard_tb.sh
 step sram-model python3 check/sram_model.py --out build/ci/sram-model
 step power-report-self-test make selftest-power-report
 step function-lpm_level signoff run signoff/lpm_level.toml --only lock,design,bench,coverage,mutants --out build/ci/lpm_level-function -j "$THREADS"

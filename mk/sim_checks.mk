@@ -42,6 +42,15 @@ check-counters:
 	  || { tail -n 12 build/check/counters.log; exit 1; }
 	@grep 'as expected' build/check/counters.log
 
+# the macros' mode-change rule in the three modules that check it: a change next to an access
+# must stop the run, a core reset in mid-cycle must not
+.PHONY: check-sram-guard
+check-sram-guard:
+	@mkdir -p build/check
+	@echo "sram guard:"
+	@sh tb/sram_guard_tb.sh > build/check/sram-guard.log 2>&1 || { cat build/check/sram-guard.log; exit 1; }
+	@tail -n 1 build/check/sram-guard.log
+
 # the bench's SRAM model against the kit's models, then its planted copies, which must fail
 .PHONY: check-sram-model
 check-sram-model:
@@ -67,7 +76,7 @@ check-selftest-sim:
 	  $(addprefix --block ,$(BLOCKS_lpm_top)) --out build/check/selftest-bist-netlist)
 
 # every check runs, and the target fails if one does
-SIM_CHECKS := check-counters check-sram-model check-reset-rtl check-scan-lpm_level check-reset-lpm_level check-scan-lpm_top check-reset-lpm_top \
+SIM_CHECKS := check-counters check-sram-guard check-sram-model check-reset-rtl check-scan-lpm_level check-reset-lpm_level check-scan-lpm_top check-reset-lpm_top \
   check-bist-netlist
 .PHONY: sim-checks
 sim-checks:
