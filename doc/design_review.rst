@@ -180,7 +180,7 @@ Release 1.0's hand-off views and sign-off records were read as chip integration 
    * - HR-6
      - Found on release 1.1's top GDS by the strict antenna deck (run 022): two nets from a top buffer into a partition input, at ratios near 508 and 593 against 200. Inside the partition each input climbs from its Metal2 pin to Metal4 and reaches its diode only there, but the partition's LEF gives the diode's area on the pin's layer, so the top's antenna check and repair take the top's wire as protected from Metal2 up.
      - medium
-     - Open. The LEF should give each diffusion on the layer at which the pin's wiring first reaches it, or the partition's port diodes should join the pin below Metal4; either needs a new ``make signoff``. signoff/pending, row ``lpm_top-antenna-strict``.
+     - Open. The LEF should give each diffusion on the layer at which the pin's wiring first reaches it, or the partition's port diodes should join the pin below Metal4; either needs a new ``make signoff``. On the layout of run 023 (main, after the BIST mode change) four nets of this kind are marked, two of them at the partition's own input hold cells, with a fifth net from a partition output whose cause was not traced (50 markers). signoff/pending, row ``lpm_top-antenna-strict``.
      - ``make antenna-strict-lpm_top``
 
 BIST mode change
@@ -200,10 +200,10 @@ Two findings around the change of ``A_BIST_EN`` after release 1.1. BM-1 was show
    * - BM-1
      - A core reset during BIST, while the root table or the next-hop table is under test, drops ``A_BIST_EN`` in mid-cycle after a BIST access. The guard assertion in ``sram_256x64`` or ``sram_512x32`` fired at the next ``clk`` edge and stopped the simulation, although the specification allows the reset and gives the macros' contents as undefined afterwards.
      - medium
-     - Fixed. Both wrappers check the rule with the core reset as exemption, as ``level_bank`` does, and keep it in force outside reset.
-     - ``lpm_top_tb +test=bist_reset``
+     - Fixed. Both wrappers check the rule with the core reset as exemption, as ``level_bank`` does, and keep it in force outside reset. ``bist_reset`` failed before the change and passes after it, in run 023's sign-off among the top bench's nine runs. The rule's own bench stops a mode change next to an access with ``rst_n`` high in all three modules, and passes a core reset in mid-cycle.
+     - ``lpm_top_tb +test=bist_reset``, ``make check-sram-guard``
    * - BM-2
      - Each mode's constraints held the BIST select registers' outputs by case analysis, which removed every path that they launch: ``bist_en_reg`` to the partitions' ``bist_en`` and to the top stages' registers and guards, and inside the partition ``bist_en_q_reg`` to ``bist_en_qq_reg`` and the functional hold. A setup or hold miss on one of them would move ``A_BIST_EN`` by a cycle next to a BIST or functional access.
      - medium
-     - Fixed. The constraints of every mode at both levels and the flat timing check hold the mode at the macros' ``A_BIST_EN`` pins, and the registers' paths are timed setup and hold in every mode and corner.
+     - Fixed. The constraints of every mode at both levels and the flat timing check hold the mode at the macros' ``A_BIST_EN`` pins, and the registers' paths are timed setup and hold in every mode and corner. Run 023: SIGNOFF PASS at both levels (timed endpoints 25,374 in the partition, 27,191 at the top, against 24,858 and 27,045 in run 022); read flat, the registers' paths have at least +0.583 ns of setup at the slow corner and +0.251 ns of hold at the fast (runs/023-bist-mode.rst).
      - sign-off timing at both levels, ``make check-flat-timing``

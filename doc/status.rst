@@ -10,6 +10,11 @@ RTL freeze was declared at 95568d1, after both levels had been taken through GDS
 
 8e43f15 gives the guard assertions in ``sram_256x64`` and ``sram_512x32`` the core reset as exemption, as ``level_bank`` has. The reason was a failing bench case: a core reset during BIST, which the specification allows, fired them while the root or next-hop table was under test (``lpm_top_tb +test=bist_reset``, "Sancerre-LPM design review", BIST mode change). The change touches assertions alone, and the wrappers' new reset input drives nothing else. The partition's synthesized netlist is byte-identical. The top's has the same 3,023 flip-flops, but its logic is mapped differently (18,312 cells in the synthesis report against 18,271). The cause of that difference was not traced.
 
+Main since release 1.1
+----------------------
+
+Main differs from release 1.1 by the BIST mode change ("Sancerre-LPM design review", BIST mode change): the top SRAM wrappers' guard assertions with the core reset as exemption, and every mode's constraints at both levels holding the macros' ``A_BIST_EN`` pins by case analysis in place of the BIST select registers, so that those registers' paths are timed. One ``make signoff`` from a clean clone beside the locked limits into an empty build folder (run 023, 3 h 15 min at 12 threads; runs/023-bist-mode.rst) gave SIGNOFF PASS at ``lpm_level`` (setup +0.118 ns, hold +0.054 ns) and at ``lpm_top`` (setup +0.303 ns, hold +0.077 ns) with the lock check passing; it ran with ``--record``, so the record check was not applicable and runs/signoff.csv holds its figures. The top bench's nine runs passed, ``bist_reset`` among them. Every one of the project's own simulation and physical checks passed on the same build except the strict antenna deck on the top's GDS (Open). ``signoff run --release``, the kit's extra DRC rules and ``make handoff`` were not run on main; release 1.1's hand-off stays that of 7851146.
+
 Release 1.1
 -----------
 
@@ -23,7 +28,7 @@ Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it int
 Open
 ----
 
-* The strict antenna deck at the top (signoff/pending, ``lpm_top-antenna-strict``). On release 1.1's top GDS with the partitions inside it marks two nets, each from a top buffer into a partition input (``u_level3`` ``wr_addr[0]`` and ``u_level4`` ``bist_addr[5]``), at ratios near 508 and 593 against 200 (runs/022-release.rst, Strict antenna deck at the top). Inside the partition those inputs reach their diodes only through Metal4, and the partition's LEF gives the diodes' area on the pin's layer, so sign-off's antenna check at the top and the top's repair take the wires as protected. Release 1.0 had eight nets over the ratio (92 marked gates at the top, 72 in the partition); the partition's GDS now has none. The fix (each diffusion given in the LEF on the layer at which the pin's wiring first reaches it, or the partition's port diodes joined below the pin's next layer) is not made, and needs a new ``make signoff``.
+* The strict antenna deck at the top (signoff/pending, ``lpm_top-antenna-strict``). On run 023's top GDS with the partitions inside it marks the input gates of five cells, 50 markers (runs/023-bist-mode.rst, Strict antenna deck at the top). Four are on nets from the top into partition inputs: the top's buffers into ``u_level3``'s ``wr_addr[5]`` and ``u_level5``'s ``wr_data[12]`` (ratios 696.7 and 640.2 against 200), and the partition's own input hold cells on ``bist_addr[2]`` in ``u_level4`` and ``bist_addr[0]`` in ``u_level2`` (1141.3 and 313.9). Inside the partition those inputs reach their diodes only above the pin's layer, and the partition's LEF gives the diodes' area on the pin's layer, so sign-off's antenna check at the top and the top's repair take the wires as protected. The fifth is the D input of the top's ``u_fence.req_subtree[26]_reg``, on a net from ``u_level5``'s output ``fence_subtree[2]`` that has a diode at the top, marked at 231.3 from Metal2 up; its cause was not traced. Release 1.1 (run 022) had two nets of the first kind (20 markers), release 1.0 eight nets over the ratio; the partition's GDS alone has none. The fix (each diffusion given in the LEF on the layer at which the pin's wiring first reaches it, or the partition's port diodes joined below the pin's next layer) is not made, and needs a new ``make signoff``.
 
 Known weaknesses
 ----------------
@@ -45,7 +50,10 @@ Known weaknesses
 * The TopMetal2 spacing check applies the wide-metal rule to the taps, the only TopMetal2 shapes of the top over 5 um wide; the straps and the ring are 5 and 4 um wide.
 * The counter saturation bench (tb/lpm_regs_tb.sh) tests the register file alone, since sign-off's bench may not force inside the design; sign-off's coverage therefore still misses the saturation branch.
 * The antenna figures in each LEF cover the level's own wiring on a pin's net up to the first cell, and leave out the metal inside the SRAMs and partitions on that net. No signal pin of the top reaches a partition or SRAM pin directly, so the top's figures are complete today.
-* Each LEF gives a pin's gate and diffusion areas on the pin's own layer, whatever metal the level's wiring climbs before it reaches them. A partition input that reaches its diode only through Metal4 is thus taken as protected from Metal2 up by sign-off's antenna check at the top and by the top's repair; two such nets break the kit's ratio at the top (Open). Whether any input of the top's own LEF is of that kind was not checked.
+* Each LEF gives a pin's gate and diffusion areas on the pin's own layer, whatever metal the level's wiring climbs before it reaches them. A partition input that reaches its diode only above the pin's layer is thus taken as protected from Metal2 up by sign-off's antenna check at the top and by the top's repair; four such nets break the kit's ratio at the top in run 023 (Open). Whether any input of the top's own LEF is of that kind was not checked.
+* ``lpm_top_tb +test=bist_reset`` cuts BIST in the root table's test with ``BIST_INVERT`` set, when the sixteen banks' fail bits should already be set, and reads ``BIST_RESULT`` as 0 after the reset. It does not read the fail bits before the reset, so that the reset clears them rests on ``+test=bist_invert``'s result, not on a reading in the same run. It also takes BIST's entry as at most 64 cycles when it checks that the reset fell inside the table's window.
+* ``make check-sram-guard`` (the mode-change rule's own bench, b481c4c) was added after run 023 and did not run in its ``make signoff``; it passes on the same RTL.
+* Synthesis merges the top stages' two equal select registers, so ``u_nexthop.bist_en_q_reg`` drives the ``A_BIST_EN`` of both top macros.
 * The top's taps check (``make selftest-taps``) fails on release 1.0's views only where copies of them are given (``TAPS_RELEASE_*``), since a fresh build folder holds none.
 * The release commit's build/stage_times.csv gives each level's synthesis a wall time equal to the clock's epoch seconds (85f3527 halved the escape of the start time in the synthesis rule). The end times are right; main's rule is fixed (af59b25).
 * The top's setup slack rose from +0.109 ns (release 1.0) to +0.300 ns, and its excepted endpoints fell from 4412 to 4406 and its timed endpoints from 27,048 to 27,045. The 744 partition-input diodes that the top no longer places (about 0.83 pF) may account for part of the slack; the worst paths and the six endpoints were not traced.

@@ -1206,3 +1206,103 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - 0 markers
      -  
+   * - 023-bist-mode
+     - 8e43f15
+     - lpm_level
+     - global route, after repair
+     - +0.231
+     - 0.00
+     - +0.131
+     - 0
+     -  
+     - 375,526
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_level
+     - detailed route, 14 passes
+     -  
+     -  
+     -  
+     -  
+     - 6 markers, routed again by the ECO stage
+     -  
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_level
+     - ECO stage, final database extracted
+     - +0.118
+     - 0.00
+     - +0.054
+     -  
+     - 0 markers
+     -  
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_level
+     - make signoff from a clean clone with --record: SIGNOFF PASS, lock passed
+     - +0.118
+     -  
+     - +0.054
+     -  
+     - drc, routing, LVS clean
+     - 376,091
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_top
+     - global route, after repair
+     - +0.338
+     - 0.00
+     - +0.088
+     - 0
+     -  
+     - 397,649
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_top
+     - detailed route, 9 passes
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_top
+     - ECO stage, final database extracted
+     - +0.303
+     - 0.00
+     - +0.081
+     -  
+     - 0 markers
+     -  
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_top
+     - make signoff from a clean clone with --record: SIGNOFF PASS, lock passed
+     - +0.303
+     -  
+     - +0.077
+     -  
+     - drc, routing, LVS clean
+     - 398,596
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_level
+     - strict antenna deck
+     -  
+     -  
+     -  
+     -  
+     - 0 markers
+     -  
+   * - 023-bist-mode
+     - 1aa04c9
+     - lpm_top
+     - strict antenna deck, partitions inside
+     -  
+     -  
+     -  
+     -  
+     - 50 markers: 10 gate shapes of 5 cells
+     -  

@@ -131,3 +131,13 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 022-release,7851146,lpm_top,antenna_strict_deck,,,,,20,
 022-release,7851146,lpm_level,extra_drc_rules,,,,,0,
 022-release,7851146,lpm_top,extra_drc_rules,,,,,0,
+023-bist-mode,8e43f15,lpm_level,grt_repaired,0.231,0.00,0.131,0,,375526
+023-bist-mode,1aa04c9,lpm_level,detailed_route_14_passes,,,,,6,
+023-bist-mode,1aa04c9,lpm_level,eco_final_extracted,0.118,0.00,0.054,,0,
+023-bist-mode,1aa04c9,lpm_level,signoff_pass,0.118,,0.054,,0,376091
+023-bist-mode,1aa04c9,lpm_top,grt_repaired,0.338,0.00,0.088,0,,397649
+023-bist-mode,1aa04c9,lpm_top,detailed_route_9_passes,,,,,0,
+023-bist-mode,1aa04c9,lpm_top,eco_final_extracted,0.303,0.00,0.081,,0,
+023-bist-mode,1aa04c9,lpm_top,signoff_pass,0.303,,0.077,,0,398596
+023-bist-mode,1aa04c9,lpm_level,antenna_strict_deck,,,,,0,
+023-bist-mode,1aa04c9,lpm_top,antenna_strict_deck,,,,,50,
