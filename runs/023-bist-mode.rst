@@ -218,7 +218,7 @@ RTL: 9 of 9 runs as expected (about 8 s). Bad inputs, each on a scratch copy of 
 run stopped by the first assertion), FAIL; with the second assertion of ``sram_512x32`` made
 always true, 1 of 9 (the next-hop entry run ran to its end), FAIL; with both of its assertions
 deleted, the script stops before the runs since the file has not two assertions, FAIL. It is ``make check-sram-guard``, part
-of ``make sim-checks`` and a CI step from the commit that adds it; run 023 did not run it.
+of ``make sim-checks`` and a CI step from b481c4c on; run 023 did not run it.
 
 Own checks
 ----------
