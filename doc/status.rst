@@ -28,7 +28,7 @@ Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it int
 Open
 ----
 
-* The strict antenna deck at the top (signoff/pending, ``lpm_top-antenna-strict``). On run 023's top GDS with the partitions inside it marks the input gates of five cells, 50 markers (runs/023-bist-mode.rst, Strict antenna deck at the top). Four are on nets from the top into partition inputs: the top's buffers into ``u_level3``'s ``wr_addr[5]`` and ``u_level5``'s ``wr_data[12]`` (ratios 696.7 and 640.2 against 200), and the partition's own input hold cells on ``bist_addr[2]`` in ``u_level4`` and ``bist_addr[0]`` in ``u_level2`` (1141.3 and 313.9). Inside the partition those inputs reach their diodes only above the pin's layer, and the partition's LEF gives the diodes' area on the pin's layer, so sign-off's antenna check at the top and the top's repair take the wires as protected. The fifth is the D input of the top's ``u_fence.req_subtree[26]_reg``, on a net from ``u_level5``'s output ``fence_subtree[2]`` that has a diode at the top, marked at 231.3 from Metal2 up; its cause was not traced. Release 1.1 (run 022) had two nets of the first kind (20 markers), release 1.0 eight nets over the ratio; the partition's GDS alone has none. The fix (each diffusion given in the LEF on the layer at which the pin's wiring first reaches it, or the partition's port diodes joined below the pin's next layer) is not made, and needs a new ``make signoff``.
+* The strict antenna deck at the top (signoff/pending, ``lpm_top-antenna-strict``). On run 023's top GDS with the partitions inside it marks the input gates of five cells, 50 markers (runs/023-bist-mode.rst, Strict antenna deck at the top). Four are on nets from the top into partition inputs: the top's buffers into ``u_level3``'s ``wr_addr[5]`` and ``u_level5``'s ``wr_data[12]`` (ratios 696.7 and 640.2 against 200), and the partition's own input hold cells on ``bist_addr[2]`` in ``u_level4`` and ``bist_addr[0]`` in ``u_level2`` (1141.3 and 313.9). Inside the partition those inputs reach their diodes only above the pin's layer, and the partition's LEF gives the diodes' area on the pin's layer, so sign-off's antenna check at the top and the top's repair take the wires as protected. The fifth is the D input of the top's ``u_fence.req_subtree[26]_reg``, on a net from ``u_level5``'s output ``fence_subtree[2]``, marked at 231.3 from Metal2 up: the same LEF figure on an output, since inside the partition the output buffer joins the pin's Metal2 only through Metal3, and the top's diode on that net is joined through Metal3 too. Release 1.1 (run 022) had two nets of the first kind (20 markers), release 1.0 eight nets over the ratio; the partition's GDS alone has none. The fix (each diffusion given in the LEF on the layer at which the pin's wiring first reaches it, or the partition's port diodes joined below the pin's next layer) is not made, and needs a new ``make signoff``.
 
 Known weaknesses
 ----------------
@@ -50,7 +50,7 @@ Known weaknesses
 * The TopMetal2 spacing check applies the wide-metal rule to the taps, the only TopMetal2 shapes of the top over 5 um wide; the straps and the ring are 5 and 4 um wide.
 * The counter saturation bench (tb/lpm_regs_tb.sh) tests the register file alone, since sign-off's bench may not force inside the design; sign-off's coverage therefore still misses the saturation branch.
 * The antenna figures in each LEF cover the level's own wiring on a pin's net up to the first cell, and leave out the metal inside the SRAMs and partitions on that net. No signal pin of the top reaches a partition or SRAM pin directly, so the top's figures are complete today.
-* Each LEF gives a pin's gate and diffusion areas on the pin's own layer, whatever metal the level's wiring climbs before it reaches them. A partition input that reaches its diode only above the pin's layer is thus taken as protected from Metal2 up by sign-off's antenna check at the top and by the top's repair; four such nets break the kit's ratio at the top in run 023 (Open). Whether any input of the top's own LEF is of that kind was not checked.
+* Each LEF gives a pin's gate and diffusion areas on the pin's own layer, whatever metal the level's wiring climbs before it reaches them. A partition input that reaches its diode only above the pin's layer is thus taken as protected from Metal2 up by sign-off's antenna check at the top and by the top's repair; five such nets, four into partition inputs and one from a partition output whose driver joins its pin only through Metal3, break the kit's ratio at the top in run 023 (Open). Whether any input of the top's own LEF is of that kind was not checked.
 * ``lpm_top_tb +test=bist_reset`` cuts BIST in the root table's test with ``BIST_INVERT`` set, when the sixteen banks' fail bits should already be set, and reads ``BIST_RESULT`` as 0 after the reset. It does not read the fail bits before the reset, so that the reset clears them rests on ``+test=bist_invert``'s result, not on a reading in the same run. It also takes BIST's entry as at most 64 cycles when it checks that the reset fell inside the table's window.
 * ``make check-sram-guard`` (the mode-change rule's own bench, b481c4c) was added after run 023 and did not run in its ``make signoff``; it passes on the same RTL.
 * Synthesis merges the top stages' two equal select registers, so ``u_nexthop.bist_en_q_reg`` drives the ``A_BIST_EN`` of both top macros.

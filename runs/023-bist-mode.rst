@@ -302,8 +302,12 @@ The first four are the class of run 022's two nets: a partition input whose diod
 joins only above the pin's layer, while the partition's LEF gives the diode's area on the pin's
 layer, so sign-off's antenna check at the top and the top's repair take the top's wire as
 protected. Run 022 had two such nets (20 markers); the new layout has four, two of them marked at
-gates inside the partition. The fifth net is driven by a partition output and has a diode at the
-top, and its cause was not traced. The partition's own GDS has 0 markers. The row stays in
+gates inside the partition. The fifth is the same on an output: inside the partition the buffer
+``output6941`` reaches its Metal2 pin ``fence_subtree[2]`` through Metal3, leaving some 207 um of
+Metal2 from the pin without a diffusion below Metal3, while the LEF gives the buffer's diffusion
+on Metal2; at the top that Metal2 runs on about 51 um to the flop's D, and the top's diode
+``load_diode_101`` is joined to it through Metal3 as well (read from both final DEFs after the
+run). The partition's own GDS has 0 markers. The row stays in
 signoff/pending; no fix was tried in this run.
 
 Not run

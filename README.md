@@ -32,7 +32,7 @@ Each measured figure names the run and the commit that made it. Run 023 is main'
 | supply electromigration | 60% of the LEF's DC limit at 1.25 times peak | worst Metal1 at 32.2% (partition) and 34.2% (top) of the bar; the partition's TopMetal1 straps at 2.7% (`check/em.py` on sign-off's current files) | run 023, 1aa04c9 |
 | supply taps | reachable by the chip's grid | one pin per rail with ten TopMetal2 ports, each on its die edge with a clear path to it in the final database and the LEF (`make check-taps`: 20 taps, 0 misses) | run 023, 1aa04c9 |
 | clock trunks | twice minimum width and spacing | 0 misses at both levels, closest neighbour 0.420 um (`check/clock_width.tcl`) | run 023, 1aa04c9 |
-| DRC, LVS, antennas | clean | drc, routing, LVS and antennas clean at sign-off at both levels (the top with the partition's GDS inside, its antenna check judging the top's wires into the partitions by the partition's LEF figures) (run 023, 1aa04c9). A stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it: 0 markers on the partition's GDS, and not met at the top: 50 markers on the input gates of five cells, four of them on nets into partition inputs where sign-off's check passes the wire on the partition's LEF figures (ratios 313.9 to 1141.3 against 200) and one, 231.3, on a net from a partition output whose cause was not traced (run 023, 1aa04c9; release 1.1, run 022: 2 nets, 20 markers). The kit's extra DRC rules (862), on release 1.1's GDS one level at a time: partition 0 markers, top 0 markers (run 022, 7851146); not run on run 023's GDS. | run 023, 1aa04c9; run 022, 7851146 |
+| DRC, LVS, antennas | clean | drc, routing, LVS and antennas clean at sign-off at both levels (the top with the partition's GDS inside, its antenna check judging the top's wires into the partitions by the partition's LEF figures) (run 023, 1aa04c9). A stricter copy of the kit's antenna deck, which counts a diode only from the layer that joins it: 0 markers on the partition's GDS, and not met at the top: 50 markers on the input gates of five cells, on nets into partition inputs or from a partition output where sign-off's check passes the wire on the partition's LEF figures, which give a diffusion on the pin's layer that the partition's wiring joins only higher up (ratios 231.3 to 1141.3 against 200) (run 023, 1aa04c9; release 1.1, run 022: 2 nets, 20 markers). The kit's extra DRC rules (862), on release 1.1's GDS one level at a time: partition 0 markers, top 0 markers (run 022, 7851146); not run on run 023's GDS. | run 023, 1aa04c9; run 022, 7851146 |
 | BIST on all 18 macros in the final netlist | passes | the top's and the four partitions' final netlists together, zero delay, through the APB registers (`make check-bist-netlist`, 3 of 3 cases): all 18 fail bits clear, an injected stuck bit sets its macro's bit alone, `BIST_INVERT` sets all 18 | run 023, 1aa04c9 |
 | mutants | sign-off's bars | partition 28 of 30 killed (19 of 20 control), top 30 of 30 killed (19 of 20 control); the survivors are argued equivalent in "Sancerre-LPM status", Mutants argued equivalent | run 023, 1aa04c9 |
 
@@ -40,7 +40,7 @@ Each measured figure names the run and the commit that made it. Run 023 is main'
 
 Closed: the specification, the interface manual, the design review table, the integration notes, the protocol models, the RTL of both levels (frozen at 95568d1, with two later changes and their reasons in "Sancerre-LPM status"), both testbenches with their reference model, the constraints of the three modes at both levels, the flow of both levels from synthesis to GDS and hand-off views, sign-off of both levels from one clean `make signoff`, release 1.1 with the hand-off changes ("Sancerre-LPM design review", Release 1.0 hand-off), and on main the BIST mode change (design review BM-1 and BM-2), signed off by run 023.
 
-Open: the strict antenna deck at the top (signoff/pending, row `lpm_top-antenna-strict`), 50 markers on five cells in run 023: on four nets the partition's LEF credits an input's diode on the pin's layer where the partition's wiring reaches it only higher up, and the fifth net's cause was not traced; the fix needs a new `make signoff`. "Sancerre-LPM status" gives this and the known weaknesses.
+Open: the strict antenna deck at the top (signoff/pending, row `lpm_top-antenna-strict`), 50 markers on five cells in run 023: on each net the partition's LEF credits a diffusion (an input's diode, or an output's driver) on the pin's layer where the partition's wiring reaches it only higher up; the fix needs a new `make signoff`. "Sancerre-LPM status" gives this and the known weaknesses.
 
 ## Tools
 
