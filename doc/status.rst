@@ -13,7 +13,7 @@ RTL freeze was declared at 95568d1, after both levels had been taken through GDS
 Main since release 1.1
 ----------------------
 
-Main differs from release 1.1 by the BIST mode change ("Sancerre-LPM design review", BIST mode change): the top SRAM wrappers' guard assertions with the core reset as exemption, and every mode's constraints at both levels holding the macros' ``A_BIST_EN`` pins by case analysis in place of the BIST select registers, so that those registers' paths are timed. One ``make signoff`` from a clean clone beside the locked limits into an empty build folder (run 023, 3 h 15 min at 12 threads; runs/023-bist-mode.rst) gave SIGNOFF PASS at ``lpm_level`` (setup +0.118 ns, hold +0.054 ns) and at ``lpm_top`` (setup +0.303 ns, hold +0.077 ns) with the lock check passing; it ran with ``--record``, so the record check was not applicable and runs/signoff.csv holds its figures. The top bench's nine runs passed, ``bist_reset`` among them. Every one of the project's own simulation and physical checks passed on the same build except the strict antenna deck on the top's GDS (Open). ``signoff run --release``, the kit's extra DRC rules and ``make handoff`` were not run on main; release 1.1's hand-off stays that of 7851146.
+Main differs from release 1.1 by the BIST mode change ("Sancerre-LPM design review", BIST mode change): the top SRAM wrappers' guard assertions with the core reset as exemption, and every mode's constraints at both levels holding the macros' ``A_BIST_EN`` pins by case analysis in place of the BIST select registers, so that those registers' paths are timed. One ``make signoff`` from a clean clone beside the locked limits into an empty build folder (run 023, 3 h 15 min at 12 threads; runs/023-bist-mode.rst) gave SIGNOFF PASS at ``lpm_level`` (setup +0.118 ns, hold +0.054 ns) and at ``lpm_top`` (setup +0.303 ns, hold +0.077 ns) with the lock check passing; it ran with ``--record``, so the record check was not applicable. Run 024 repeated it from a clean clone of db446e9 with byte-identical netlists and DEFs and the same sign-off figures, and runs/signoff.csv holds its record (runs/024-repeat.rst). The top bench's nine runs passed, ``bist_reset`` among them. Every one of the project's own simulation and physical checks passed on the same build except the strict antenna deck on the top's GDS (Open). ``signoff run --release``, the kit's extra DRC rules and ``make handoff`` were not run on main; release 1.1's hand-off stays that of 7851146.
 
 Release 1.1
 -----------

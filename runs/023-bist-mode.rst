@@ -15,8 +15,9 @@ A clean clone of 8e43f15 in a new folder beside the locked limits, build/ linked
 folder under /var/cache, ``make signoff THREADS=12 LEVEL_SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record``,
 from 2026-12-28 07:34:49 UTC to 10:49:41 UTC (3 h 15 min), alone on the 15-core machine.
 ``--record`` was given because both levels' figures were expected to move (timed endpoints at
-both levels, the top's synthesis), so each record check is N/A and runs/signoff.csv was written
-from this run.
+both levels, the top's synthesis), so each record check is N/A. The runs/signoff.csv that it
+wrote stayed in the clone; the committed one is run 024's, which repeated this run with the same
+figures (runs/024-repeat.rst).
 
 The clone was fast-forwarded to 1aa04c9 at 07:39:44 UTC, while the partition's detailed route
 ran. 1aa04c9 changes only tb/lpm_top_tb.sv, designs/lpm_top.json and documents, none of which a

@@ -1306,3 +1306,33 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - 50 markers: 10 gate shapes of 5 cells
      -  
+   * - 024-repeat
+     - db446e9
+     - lpm_level
+     - make signoff from a clean clone with --record, repeat of run 023: SIGNOFF PASS, lock passed
+     - +0.118
+     -  
+     - +0.054
+     -  
+     - drc, routing, LVS clean
+     - 376,091
+   * - 024-repeat
+     - db446e9
+     - lpm_top
+     - make signoff from a clean clone with --record, repeat of run 023: SIGNOFF PASS, lock passed
+     - +0.303
+     -  
+     - +0.077
+     -  
+     - drc, routing, LVS clean
+     - 398,596
+   * - 024-repeat
+     - db446e9
+     - lpm_top
+     - strict antenna deck, partitions inside
+     -  
+     -  
+     -  
+     -  
+     - 50 markers, as run 023
+     -  

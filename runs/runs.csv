@@ -141,3 +141,6 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 023-bist-mode,1aa04c9,lpm_top,signoff_pass,0.303,,0.077,,0,398596
 023-bist-mode,1aa04c9,lpm_level,antenna_strict_deck,,,,,0,
 023-bist-mode,1aa04c9,lpm_top,antenna_strict_deck,,,,,50,
+024-repeat,db446e9,lpm_level,signoff_pass,0.118,,0.054,,0,376091
+024-repeat,db446e9,lpm_top,signoff_pass,0.303,,0.077,,0,398596
+024-repeat,db446e9,lpm_top,antenna_strict_deck,,,,,50,
