@@ -6,7 +6,7 @@ Sancerre-LPM is the IPv4 longest-prefix-match engine of a carrier access router,
 
 **Release 1.1 is commit 7851146.** One `make signoff` from a clean clone of it, beside the locked limits, into an empty build folder (run 022, 10 threads, 4 h 42 min, alone on the machine) built both levels from synthesis to GDS, ECO stages included, and `signoff run` gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner, with the lock and record checks passing, and again with `--release` on the same build; every one of the project's own checks passed on the same build except one: the strict copy of the kit's antenna deck marks two nets on the top's GDS with the partitions inside (ratios near 508 and 593 against 200, each from a top buffer into a partition input whose diode the partition joins only through Metal4), so `make signoff` exited 1, and the row stays in signoff/pending with its figures and cause. "Sancerre-LPM releases" (doc/), Release 1.1, gives what changed since release 1.0 and why, the verdicts, the own checks, the pending list, the known weaknesses and what was not run; "Sancerre-LPM status" keeps the open items between releases.
 
-**Main is release 1.1 with the BIST mode change** ("Sancerre-LPM design review", BIST mode change): the top SRAM wrappers' guard assertions take a core reset during BIST as the specification allows, and every mode at both levels holds the macros' `A_BIST_EN` pins by case analysis, so that the BIST select registers' own paths are timed. One `make signoff` from a clean clone, beside the locked limits, into an empty build folder (run 023, 12 threads, 3 h 15 min; runs/023-bist-mode.rst) gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner with the lock check passing (run with `--record`, so the record check was not applicable), the top bench's new run `bist_reset` passing with its other eight; every one of the project's own checks passed on the same build except the strict antenna deck at the top, now 50 markers on five cells (Open). Run 024 repeated it from a clean clone of db446e9 (runs/024-repeat.rst): byte-identical netlists and DEFs, the same sign-off figures and checks, and runs/signoff.csv is its record. `signoff run --release`, the kit's extra DRC rules and `make handoff` were not run on main.
+**Main is release 1.1 with the BIST mode change** ("Sancerre-LPM design review", BIST mode change): the top SRAM wrappers' guard assertions take a core reset during BIST as the specification allows, and every mode at both levels holds the macros' `A_BIST_EN` pins by case analysis, so that the BIST select registers' own paths are timed. One `make signoff` from a clean clone, beside the locked limits, into an empty build folder (run 023, 12 threads, 3 h 15 min; runs/023-bist-mode.rst) gave SIGNOFF PASS at `lpm_level` and at `lpm_top` in every mode and corner with the lock check passing (run with `--record`, so the record check was not applicable), the top bench's new run `bist_reset` passing with its other eight; every one of the project's own checks passed on the same build except the strict antenna deck at the top, now 50 markers on five cells (Open). Run 024 repeated it from a clean clone of db446e9 (runs/024-repeat.rst): byte-identical netlists and DEFs, the same sign-off figures and checks, and runs/signoff.csv is its record. The mode-change rule's own bench (`make check-sram-guard`, b481c4c) came after both runs' commits, so neither `make signoff` ran it; it passes in CI. `signoff run --release`, the kit's extra DRC rules and `make handoff` were not run on main.
 
 Release 1.1 changes the hand-off at its causes, with release 1.0's RTL: antenna figures on every signal pin of both LEFs, diodes at the partitions' inputs only where the top's antenna check asks for them (none in run 022, where release 1.0 placed 744), an antenna margin in both ECO stages, supply taps that a TopMetal2 wire of the chip can reach from the die edge, and the partition's sign-off fed where the top's vias land on its TopMetal1 straps. Release 1.0 is commit 755efb3 (run 018), with its section in the same document.
 
