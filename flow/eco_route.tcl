@@ -499,44 +499,52 @@ proc eco_clock_spacing {drc_out fill_cells {window_um 2.0} {end_iter 13}} {
   return [llength $misses]
 }
 
-# Metal inside each macro on its input pins, as a ratio to the pin's gate area, by master/pin,
-# from the macros' LEF (every ANTENNAPARTIALMETALAREA of the pin over its ANTENNAGATEAREA)
-proc macro_partial_ratios {lef_paths} {
-  set ratios [dict create]
+# Metal inside each macro on its pins and each pin's gate area, as master/pin -> {{layer area ...}
+# gate gate_layer}, from the LEFs (every ANTENNAPARTIALMETALAREA of the pin, and its first
+# ANTENNAGATEAREA with its layer, if any). The standard cells' LEF gives their gate areas.
+proc lef_pin_areas {lef_paths} {
+  set areas [dict create]
+  set metal_pins 0
   foreach path $lef_paths {
     set master ""
     set pin ""
     foreach line [split [read_file $path] "\n"] {
       regexp {^\s*MACRO (\S+)} $line -> master
       if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
-        set metal 0.0
+        set metal {}
         set gate 0.0
+        set gate_layer ""
       }
       if {$pin eq ""} {
         continue
       }
-      if {[regexp {^\s*ANTENNAPARTIALMETALAREA (\S+)} $line -> area]} {
-        set metal [expr {$metal + $area}]
+      if {[regexp {^\s*ANTENNAPARTIALMETALAREA (\S+) LAYER (\S+)} $line -> area layer]} {
+        lappend metal $layer $area
+      } elseif {[regexp {^\s*ANTENNAPARTIALMETALAREA} $line]} {
+        error "$path: a partial metal area without its layer in pin $pin of $master"
       }
-      if {$gate == 0.0 && [regexp {^\s*ANTENNAGATEAREA (\S+)} $line -> area]} {
+      if {$gate == 0.0 && [regexp {^\s*ANTENNAGATEAREA (\S+)(?: LAYER (\S+))?} $line -> area gate_layer]} {
         set gate $area
       }
       if {[string trim $line] eq "END $pin"} {
-        if {$metal > 0.0 && $gate > 0.0} {
-          dict set ratios $master/$pin [expr {$metal / $gate}]
+        if {[llength $metal] || $gate > 0.0} {
+          dict set areas $master/$pin [list $metal $gate $gate_layer]
+        }
+        if {[llength $metal]} {
+          incr metal_pins
         }
         set pin ""
       }
     }
   }
-  if {![dict size $ratios]} {
+  if {!$metal_pins} {
     error "no partial metal areas read from $lef_paths"
   }
-  return $ratios
+  return $areas
 }
 
-# check_antennas' worst cumulative ratio of each gate pin on a metal layer that no diode
-# protects (where the report requires the plain limit), as inst/pin -> ratio, from its verbose
+# check_antennas' cumulative ratio of each gate pin on every metal layer that no diode protects
+# (where the report requires the plain limit), as inst/pin -> {layer ratio ...}, from its verbose
 # report
 proc unprotected_ratios {report limit} {
   check_antennas -verbose -report_file $report
@@ -554,9 +562,7 @@ proc unprotected_ratios {report limit} {
       continue
     }
     if {[string match *Metal* $layer] && $required > 0 && $required <= $limit} {
-      if {![dict exists $ratios $pin] || [dict get $ratios $pin] < $cumulative} {
-        dict set ratios $pin $cumulative
-      }
+      dict lappend ratios $pin $layer $cumulative
     }
   }
   close $stream
@@ -566,35 +572,95 @@ proc unprotected_ratios {report limit} {
   return $ratios
 }
 
-# The kit's antenna deck counts metal that check_antennas does not: a macro's own wire behind its
-# pins, which the macro's LEF gives as a partial area, and it read about 1 point higher on the
-# nets of standard cells. On run 018's GDS a strict copy of the deck marked five SRAM inputs at up
-# to 241.5 that check_antennas read at 173 to 190, and two gates at 200.3 and 200.5 (199.6 and
-# 199.8). So every gate pin whose unprotected cumulative ratio, with a macro pin's own metal
-# added, comes within margin_percent of the limit gets a diode beside it, and its net is routed
-# again. A macro's diode stands one row outside its keep-out beside the pin.
-proc antenna_margin_diodes {report lef_paths limit margin_percent fill_cells drc_out {end_iter 13}} {
-  global keepout_y row_height
+# The kit's antenna deck counts metal that check_antennas does not: the wire inside a macro or
+# partition behind its pins, which its LEF gives as a partial area, and it read about 1 point
+# higher on the nets of standard cells. On run 018's GDS a strict copy of the deck marked five SRAM
+# inputs at up to 241.5 that check_antennas read at 173 to 190, and two gates at 200.3 and 200.5
+# (199.6 and 199.8); on run 023's top it marked a flop whose net comes from a partition's output at
+# 231.3, which check_antennas read at 46.3 without the partition's own Metal2 on that net. So a
+# gate pin gets a diode beside it, and its net is routed again, where its ratio comes within
+# margin_percent of the limit:
+# - check_antennas' cumulative ratio on a metal layer that no diode protects,
+# - plus, for a pin of a macro from the kit (macro_lefs), the pin's own metal over its gate area,
+# - plus, for the partitions' pins on the net (partition_lefs, whose figures flow/lef_antenna.py
+#   writes as what the partition's wiring joins to the pin on each layer and below), their metal on
+#   that layer and below over the pin's gate area; a partition pin's own ratio counts from the
+#   layer on which the partition's wiring first joins a gate.
+# A macro's or partition's diode stands one row outside its keep-out beside the pin. The diodes are
+# judged again by check_antennas, which sees on which layer the router joined each one, and a gate
+# that is still within the margin gets a further diode, for up to the given number of rounds.
+proc antenna_margin_diodes {report macro_lefs partition_lefs limit margin_percent fill_cells drc_out
+                            {end_iter 13} {rounds 3}} {
+  set nets {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set placed [antenna_margin_round $report $macro_lefs $partition_lefs $limit $margin_percent \
+      $fill_cells $drc_out $end_iter]
+    puts "antenna margin round $round: [llength $placed] nets"
+    if {![llength $placed]} {
+      break
+    }
+    set nets [lsort -unique [concat $nets $placed]]
+  }
+  return $nets
+}
+
+proc antenna_margin_round {report macro_lefs partition_lefs limit margin_percent fill_cells drc_out end_iter} {
+  global keepout_y row_height cell_lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set partial [macro_partial_ratios $lef_paths]
+  set gates [lef_pin_areas [concat $macro_lefs $partition_lefs [list $cell_lef]]]
+  set macro_metal [lef_pin_areas $macro_lefs]
+  set partition_metal [expr {[llength $partition_lefs] ? [lef_pin_areas $partition_lefs] : {}}]
   set threshold [expr {$limit * (1.0 - $margin_percent / 100.0)}]
+  set tech [[ord::get_db] getTech]
 
   set targets {}
-  dict for {pin ratio} [unprotected_ratios $report $limit] {
+  dict for {pin layer_ratios} [unprotected_ratios $report $limit] {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       error "antenna report names an unknown instance in $pin"
     }
-    set master [[$inst getMaster] getName]
-    set pin_name [string range $pin [expr {$slash + 1}] end]
-    if {[dict exists $partial $master/$pin_name]} {
-      set ratio [expr {$ratio + [dict get $partial $master/$pin_name]}]
+    set key [[$inst getMaster] getName]/[string range $pin [expr {$slash + 1}] end]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {![dict exists $gates $key] || [lindex [dict get $gates $key] 1] <= 0.0} {
+      error "no gate area in the LEFs for $key"
+    }
+    lassign [dict get $gates $key] - gate gate_layer
+    set own 0.0
+    if {[dict exists $macro_metal $key]} {
+      foreach {- area} [lindex [dict get $macro_metal $key] 0] {
+        set own [expr {$own + $area}]
+      }
+    }
+    set gate_level 0
+    set joined {}
+    if {[dict exists $partition_metal $key]} {
+      set gate_level [[$tech findLayer $gate_layer] getNumber]
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set other_key [[[$other getInst] getMaster] getName]/[[$other getMTerm] getName]
+      if {[dict exists $partition_metal $other_key]} {
+        lappend joined {*}[lindex [dict get $partition_metal $other_key] 0]
+      }
+    }
+    set ratio 0.0
+    foreach {layer cumulative} $layer_ratios {
+      set level [[$tech findLayer $layer] getNumber]
+      if {$level < $gate_level} {
+        continue
+      }
+      set metal 0.0
+      foreach {joined_layer area} $joined {
+        if {[[$tech findLayer $joined_layer] getNumber] <= $level} {
+          set metal [expr {$metal + $area}]
+        }
+      }
+      set ratio [expr {max($ratio, $cumulative + ($own + $metal) / $gate)}]
     }
     if {$ratio >= $threshold} {
-      lappend targets [$inst findITerm $pin_name] $ratio
+      lappend targets $iterm $ratio
     }
   }
   puts "antenna margin: [expr {[llength $targets] / 2}] gate pins at or over $threshold"
@@ -606,7 +672,6 @@ proc antenna_margin_diodes {report lef_paths limit margin_percent fill_cells drc
   remove_fillers
   set snapshot [placement_snapshot]
   set nets {}
-  set count 0
   foreach {iterm ratio} $targets {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
@@ -621,7 +686,7 @@ proc antenna_margin_diodes {report lef_paths limit margin_percent fill_cells drc
     } else {
       lassign [$inst getLocation] x y
     }
-    set new [odb::dbInst_create $block $diode antenna_margin_[incr count]]
+    set new [odb::dbInst_create $block $diode antenna_margin_[incr ::antenna_margin_count]]
     $new setLocation $x $y
     $new setPlacementStatus PLACED
     [$new findITerm A] connect [$iterm getNet]

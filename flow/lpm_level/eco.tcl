@@ -21,9 +21,11 @@ report_stage routed
 # come first.
 eco_repair_timing 0.1 0.05
 eco_route $build_dir/reports/eco_drc.rpt $fill_cells
-# diodes where the kit's deck would read the antenna ratio near its limit (see antenna_margin_diodes)
-antenna_margin_diodes $build_dir/reports/antenna_margin.rpt [lmap name $macros {macro_view $name lef}] 200 5 \
-  $fill_cells $build_dir/reports/eco_drc.rpt
+# diodes where the kit's deck would read the antenna ratio near its limit (see antenna_margin_diodes),
+# in one round: the strict deck has found no marker on the partition's layout since that round
+# came in (runs 019 to 024)
+antenna_margin_diodes $build_dir/reports/antenna_margin.rpt [lmap name $macros {macro_view $name lef}] {} 200 5 \
+  $fill_cells $build_dir/reports/eco_drc.rpt 13 1
 # the clock-rule spacing beside the wires that the stage routed (see eco_clock_spacing)
 eco_clock_spacing $build_dir/reports/eco_drc.rpt $fill_cells
 check_antennas -report_file $build_dir/reports/antenna.rpt

@@ -18,9 +18,8 @@ eco_repair_timing 0.1 0.05
 
 eco_route $build_dir/reports/eco_drc.rpt $fill_cells
 # diodes where the kit's deck would read the antenna ratio near its limit (see antenna_margin_diodes)
-antenna_margin_diodes $build_dir/reports/antenna_margin.rpt \
-  [concat [lmap name $macros {macro_view $name lef}] [lmap name $blocks {block_view $name lef}]] 200 5 \
-  $fill_cells $build_dir/reports/eco_drc.rpt
+antenna_margin_diodes $build_dir/reports/antenna_margin.rpt [lmap name $macros {macro_view $name lef}] \
+  [lmap name $blocks {block_view $name lef}] 200 5 $fill_cells $build_dir/reports/eco_drc.rpt
 # the clock-rule spacing beside the wires that the stage routed (see eco_clock_spacing)
 eco_clock_spacing $build_dir/reports/eco_drc.rpt $fill_cells
 check_antennas -report_file $build_dir/reports/antenna.rpt

@@ -85,9 +85,10 @@ foreach net [$block getNets] {
 }
 puts "partition branches: $branch_buffers buffers, $branch_ties tie cells"
 
-# The partition's LEF gives each pin's gate, diffusion and own metal area, so the antenna check
-# judges the top's wires into its inputs, and antenna repair puts a diode only where that check
-# needs one. A top gate that a partition drives still gets a diode beside it: the driver's
+# The partition's LEF gives each pin's gate and diffusion area as the partition's wiring joins them
+# to the pin (a diffusion only where it is joined on the pin's own layer, see flow/lef_antenna.py),
+# so the antenna check judges the top's wires into its inputs, and antenna repair puts a diode only
+# where that check needs one. A top gate that a partition drives still gets a diode beside it: the driver's
 # diffusion joins the top's wire only through the partition's pin.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set load_diodes 0
