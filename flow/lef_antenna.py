@@ -212,7 +212,6 @@ def pin_figures(bterm, dbu):
             gate_layer = tech_layer
             break
     whole_diff = sum((diff_area(iterm) for iterm in net.getITerms()), Decimal(0))
-    whole_gate = sum((gate_area(iterm) for iterm in net.getITerms()), Decimal(0))
 
     scale = Decimal(dbu) ** 2
     lines = []
@@ -228,7 +227,16 @@ def pin_figures(bterm, dbu):
     if gate > 0 or bterm.getIoType() == "INPUT":
         lines.append("    ANTENNAMODEL OXIDE1 ;")
         lines.append(f"      ANTENNAGATEAREA {um2(gate, ROUND_FLOOR)} LAYER {gate_layer.getName()} ;")
-    return lines, {"diff_above": whole_diff > diff, "gate_above": gate_layer != layer or whole_gate > gate}
+    above = {}
+    if whole_diff > diff:
+        diff_layer = next(tech_layer for tech_layer, iterms in joined
+                          if sum((diff_area(iterm) for iterm in iterms), Decimal(0)) > diff)
+        above["diff"] = (f"{name} on {layer.getName()}: {um2(whole_diff, ROUND_FLOOR)} um2 of diffusion, "
+                         f"{um2(diff, ROUND_FLOOR)} joined on {layer.getName()} and below, "
+                         f"more first on {diff_layer.getName()}")
+    if gate_layer != layer:
+        above["gate"] = f"{name} on {layer.getName()}: first gate joined on {gate_layer.getName()}"
+    return lines, above
 
 
 def read_pins(lef_lines, path):
@@ -320,16 +328,15 @@ def main():
 
     dbu = block.getDbUnitsPerMicron()
     expected = {}
-    above = {"diff_above": [], "gate_above": []}
+    above = {"diff": [], "gate": []}
     failures = []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         try:
             expected[bterm.getName()], kinds = pin_figures(bterm, dbu)
-            for kind, flag in kinds.items():
-                if flag:
-                    above[kind].append(bterm.getName())
+            for kind, text in kinds.items():
+                above[kind].append(text)
         except Failure as error:
             expected[bterm.getName()] = None
             failures.append(str(error))
@@ -362,10 +369,12 @@ def main():
         if stated:
             zeros = f", {len(values) - len(stated)} pins at 0" if len(stated) < len(values) else ""
             print(f"{statement}: {len(stated)} pins, {min(stated)} to {max(stated)} um2 over their layers{zeros}")
-    for kind, text in (("diff_above", "a diffusion"), ("gate_above", "a gate")):
-        names = sorted(above[kind])
-        listed = f": {' '.join(names)}" if names else ""
-        print(f"pins whose wiring joins {text} only above the pin's layer: {len(names)}{listed}")
+    # pins whose wiring joins some of the net's diffusion, or its first gate, only above the pin's
+    # layer, one a line
+    for kind, text in (("diff", "some diffusion"), ("gate", "the first gate")):
+        print(f"pins whose wiring joins {text} only above the pin's layer: {len(above[kind])}")
+        for line in sorted(above[kind]):
+            print(f"  {kind} above: {line}")
     directions = [pin["direction"].lower() for pin in pins.values()]
     counts = ", ".join(f"{directions.count(kind)} {kind}" for kind in sorted(set(directions)))
     verb = "checked" if args.check else "written"

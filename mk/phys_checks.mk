@@ -304,7 +304,8 @@ selftest-power-report:
 
 # The partition's abstract from the views stage gets its antenna figures, which the check must
 # pass, and a second write must leave it byte for byte the same. Copies without one pin's
-# figures, without one pin, or with one changed figure must fail and name the pin.
+# figures, without one pin, with one changed figure, or with a diffusion on a pin whose wiring
+# joins it only above the pin's layer must fail and name the pin.
 ANTENNA_SELFTEST := $(PHYS_SELFTEST)/lef-antenna
 ANTENNA_LEVEL := --odb build/lpm_level/final.odb --lef $(ANTENNA_SELFTEST)
 selftest-lef-antenna:
@@ -332,6 +333,26 @@ selftest-lef-antenna:
 	@grep -q '^FAIL pin clk has figures other' $(PHYS_SELFTEST)/lef-antenna-changed.log \
 	  || { echo "self-test lef-antenna-changed: clk is not named"; exit 1; }
 	$(call phys_expect,fail,lef-antenna-no-lef,$(LEF_ANTENNA) --check $(ANTENNA_LEVEL)/none.lef)
+	@# The first pin that the write lists as joining its diffusion only above the pin's layer must
+	@# state none, and a copy that gives that pin the net's whole diffusion on the pin's layer (as
+	@# the figures did before they followed the layer of each join) must fail and name the pin.
+	@line=$$(grep -m 1 '^  diff above: ' $(PHYS_SELFTEST)/lef-antenna-write.log); \
+	pin=$$(echo "$$line" | awk '{print $$3}'); layer=$$(echo "$$line" | awk '{print $$5}' | tr -d :); \
+	area=$$(echo "$$line" | awk '{print $$6}'); \
+	test -n "$$pin" && test -n "$$layer" && test -n "$$area" \
+	  || { echo "self-test lef-antenna-diff-above: the write lists no pin that joins its diffusion only above its layer"; exit 1; }; \
+	awk -v pin="$$pin" '$$0 == "  PIN " pin {inside = 1} inside && $$1 == "ANTENNADIFFAREA" {found = 1} \
+	  $$0 == "  END " pin {inside = 0} END {exit !found}' $(ANTENNA_SELFTEST)/written.lef \
+	  && { echo "self-test lef-antenna-diff-above: the write states a diffusion on $$pin"; exit 1; }; \
+	awk -v pin="$$pin" -v text="    ANTENNADIFFAREA $$area LAYER $$layer ;" '$$0 == "  PIN " pin {inside = 1} \
+	  inside && !done && ($$1 == "ANTENNAMODEL" || $$0 == "  END " pin) {print text; done = 1} \
+	  $$0 == "  END " pin {inside = 0} {print}' $(ANTENNA_SELFTEST)/written.lef > $(ANTENNA_SELFTEST)/diff_above.lef; \
+	echo "$$pin" > $(ANTENNA_SELFTEST)/diff_above.pin; \
+	echo "self-test lef-antenna-diff-above: $$pin given $$area um2 of diffusion on $$layer"
+	$(call phys_expect,fail,lef-antenna-diff-above,$(LEF_ANTENNA) --check $(ANTENNA_LEVEL)/diff_above.lef)
+	@grep -qF "FAIL pin $$(cat $(ANTENNA_SELFTEST)/diff_above.pin) has figures other" \
+	  $(PHYS_SELFTEST)/lef-antenna-diff-above.log \
+	  || { echo "self-test lef-antenna-diff-above: the pin is not named"; exit 1; }
 
 phys-checks-self-test: selftest-util selftest-em selftest-clock-width selftest-tm2 selftest-taps selftest-flat \
   selftest-spef-units selftest-power-report selftest-partition-feed selftest-lef-antenna
