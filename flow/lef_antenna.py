@@ -244,8 +244,8 @@ def pin_figures(bterm, dbu):
     if first_gate is not None and first_gate > 0:
         diff_text = f", first diffusion on {joined[first_diff][0].getName()}" if first_diff is not None else ", no diffusion"
         stated = f"stated {um2(gate, ROUND_FLOOR)} on {gate_layer.getName()}" if gate > 0 else "stated 0"
-        above["gate"] = (f"{name} on {layer.getName()}: first gate joined on {joined[first_gate][0].getName()}"
-                         f"{diff_text}; {stated}")
+        above["gate"] = (f"{name} on {layer.getName()}: first gate {um2(gates[first_gate], ROUND_FLOOR)} um2 joined "
+                         f"on {joined[first_gate][0].getName()}{diff_text}; {stated}")
     return lines, above
 
 
