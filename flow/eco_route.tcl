@@ -543,35 +543,26 @@ proc lef_pin_areas {lef_paths} {
   return $areas
 }
 
-# check_antennas' figures of each gate pin on every metal layer, as inst/pin -> {layer partial
-# cumulative unprotected ...} from its verbose report: the partial and cumulative area ratios, and
-# whether no diode protects the pin there (the report requires the plain limit)
+# check_antennas' cumulative ratio of each gate pin on every metal layer that no diode protects
+# (where the report requires the plain limit), as inst/pin -> {layer ratio ...}, from its verbose
+# report
 proc unprotected_ratios {report limit} {
   check_antennas -verbose -report_file $report
   set ratios [dict create]
   set pins 0
   set layer ""
-  set partial ""
   set stream [open $report r]
   while {[gets $stream line] >= 0} {
     if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
       incr pins
     }
-    if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
-      set partial ""
-    }
-    if {$partial eq ""} {
-      regexp {^\s*Partial area ratio:\s+(\S+)} $line -> partial
-    }
+    regexp {^\s*Layer:\s+(\S+)} $line -> layer
     regexp {^\s*Cumulative area ratio:\s+(\S+)} $line -> cumulative
     if {![regexp {^\s*Required ratio:\s+(\S+) \(Cumulative area\)} $line -> required]} {
       continue
     }
-    if {[string match *Metal* $layer]} {
-      if {$partial eq ""} {
-        error "$report gives no partial area ratio for $pin on $layer"
-      }
-      dict lappend ratios $pin $layer $partial $cumulative [expr {$required > 0 && $required <= $limit}]
+    if {[string match *Metal* $layer] && $required > 0 && $required <= $limit} {
+      dict lappend ratios $pin $layer $cumulative
     }
   }
   close $stream
@@ -586,19 +577,15 @@ proc unprotected_ratios {report limit} {
 # higher on the nets of standard cells. On run 018's GDS a strict copy of the deck marked five SRAM
 # inputs at up to 241.5 that check_antennas read at 173 to 190, and two gates at 200.3 and 200.5
 # (199.6 and 199.8); on run 023's top it marked a flop whose net comes from a partition's output at
-# 231.3, which check_antennas read at 46.3 without the partition's own Metal2 on that net, and on
-# run 025's top a buffer at 200.7 that it read at 97.0, since it divides by a partition gate that
-# the partition's wiring joins only on a higher layer. So a gate pin gets a diode beside it, and
-# its net is routed again, where its ratio comes within margin_percent of the limit:
-# - on a net without a partition pin, check_antennas' cumulative ratio on a metal layer that no
-#   diode protects, plus, for a pin of a macro from the kit (macro_lefs), the pin's own metal over
-#   its gate area;
-# - on a net with a partition pin (partition_lefs, whose figures flow/lef_antenna.py writes as what
-#   the partition's wiring joins to the pin), the sum over the metal layers that no diode protects
-#   of check_antennas' partial ratio, taken over the pin's own gate area alone where a partition
-#   gate on the net is joined only higher up, and of the partitions' joined metal on that layer
-#   over the pin's gate area; a partition pin's own layers count from the one on which the
-#   partition's wiring first joins its gate.
+# 231.3, which check_antennas read at 46.3 without the partition's own Metal2 on that net. So a
+# gate pin gets a diode beside it, and its net is routed again, where its ratio comes within
+# margin_percent of the limit:
+# - check_antennas' cumulative ratio on a metal layer that no diode protects,
+# - plus, for a pin of a macro from the kit (macro_lefs), the pin's own metal over its gate area,
+# - plus, for the partitions' pins on the net (partition_lefs, whose figures flow/lef_antenna.py
+#   writes as what the partition's wiring joins to the pin on each layer and below), their metal on
+#   that layer and below over the pin's gate area; a partition pin's own ratio counts from the
+#   layer on which the partition's wiring first joins a gate.
 # A macro's or partition's diode stands one row outside its keep-out beside the pin. The diodes are
 # judged again by check_antennas, which sees on which layer the router joined each one, and a gate
 # that is still within the margin gets a further diode, for up to the given number of rounds.
@@ -647,55 +634,30 @@ proc antenna_margin_round {report macro_lefs partition_lefs limit margin_percent
         set own [expr {$own + $area}]
       }
     }
-    # the partition pins on the net: their joined metal by layer, and the gates that they state
-    # with the layer that first joins each
-    set partition_pins 0
+    set gate_level 0
     set joined {}
-    set others {}
+    if {[dict exists $partition_metal $key]} {
+      set gate_level [[$tech findLayer $gate_layer] getNumber]
+    }
     foreach other [[$iterm getNet] getITerms] {
       set other_key [[[$other getInst] getMaster] getName]/[[$other getMTerm] getName]
-      if {![dict exists $partition_metal $other_key]} {
-        continue
-      }
-      incr partition_pins
-      lassign [dict get $partition_metal $other_key] metal other_gate other_layer
-      lappend joined {*}$metal
-      if {$other ne $iterm && $other_gate > 0.0} {
-        lappend others [[$tech findLayer $other_layer] getNumber] $other_gate
+      if {[dict exists $partition_metal $other_key]} {
+        lappend joined {*}[lindex [dict get $partition_metal $other_key] 0]
       }
     }
     set ratio 0.0
-    if {!$partition_pins} {
-      foreach {layer partial cumulative unprotected} $layer_ratios {
-        if {$unprotected} {
-          set ratio [expr {max($ratio, $cumulative + $own / $gate)}]
+    foreach {layer cumulative} $layer_ratios {
+      set level [[$tech findLayer $layer] getNumber]
+      if {$level < $gate_level} {
+        continue
+      }
+      set metal 0.0
+      foreach {joined_layer area} $joined {
+        if {[[$tech findLayer $joined_layer] getNumber] <= $level} {
+          set metal [expr {$metal + $area}]
         }
       }
-    } else {
-      set gate_level 0
-      if {[dict exists $partition_metal $key]} {
-        set gate_level [[$tech findLayer $gate_layer] getNumber]
-      }
-      foreach {layer partial cumulative unprotected} $layer_ratios {
-        set level [[$tech findLayer $layer] getNumber]
-        if {!$unprotected || $level < $gate_level} {
-          continue
-        }
-        set unjoined 0.0
-        foreach {other_level other_gate} $others {
-          if {$other_level > $level} {
-            set unjoined [expr {$unjoined + $other_gate}]
-          }
-        }
-        set metal 0.0
-        foreach {joined_layer area} $joined {
-          if {$joined_layer eq $layer} {
-            set metal [expr {$metal + $area}]
-          }
-        }
-        set ratio [expr {$ratio + $partial * ($gate + $unjoined) / $gate + $metal / $gate}]
-      }
-      set ratio [expr {$ratio + $own / $gate}]
+      set ratio [expr {max($ratio, $cumulative + ($own + $metal) / $gate)}]
     }
     if {$ratio >= $threshold} {
       lappend targets $iterm $ratio

@@ -183,13 +183,8 @@ def gate_area(iterm):
 #   layer and below joins to the pin (a piece joined only from above is not charged with the pin);
 # - the diffusion is what the wiring joins to the pin on the pin's layer and below, the least over
 #   all layers, stated on the pin's layer, and none where that is none;
-# - the gate area is what the wiring joins to the pin on the pin's layer and below, stated on the
-#   pin's layer; a larger figure would lower the ratio that the checker reads for a gate outside
-#   the level on a layer where the level's gate is not yet joined. Where that is none but the
-#   wiring joins a gate higher up, the figure is 0 if the wiring joins a diffusion on that layer or
-#   below, since the level's own diffusion then protects its gates wherever they are joined, and
-#   otherwise the gate area joined on that first layer, stated on it, so that the checker judges
-#   the level's exposed gate; the figure then lowers the outside gates' ratio on the layers below.
+# - the gate area is what the wiring joins on the lowest layer that joins any gate, the least over
+#   the layers where a gate can be charged, stated on that layer.
 def pin_figures(bterm, dbu):
     name = bterm.getName()
     net = bterm.getNet()
@@ -208,16 +203,14 @@ def pin_figures(bterm, dbu):
 
     layer = pin_layer(bterm)
     joined, wiring = joined_by_layer(bterm, net, net_shapes(net), layer)
-    diffs = [sum((diff_area(iterm) for iterm in iterms), Decimal(0)) for _, iterms in joined]
-    gates = [sum((gate_area(iterm) for iterm in iterms), Decimal(0)) for _, iterms in joined]
-    diff = diffs[0]
-    gate = gates[0]
+    diff = sum((diff_area(iterm) for iterm in joined[0][1]), Decimal(0))
+    gate = Decimal(0)
     gate_layer = layer
-    first_gate = next((index for index, area in enumerate(gates) if area > 0), None)
-    first_diff = next((index for index, area in enumerate(diffs) if area > 0), None)
-    if gate == 0 and first_gate is not None and (first_diff is None or first_diff > first_gate):
-        gate = gates[first_gate]
-        gate_layer = joined[first_gate][0]
+    for tech_layer, iterms in joined:
+        gate = sum((gate_area(iterm) for iterm in iterms), Decimal(0))
+        if gate > 0:
+            gate_layer = tech_layer
+            break
     whole_diff = sum((diff_area(iterm) for iterm in net.getITerms()), Decimal(0))
 
     scale = Decimal(dbu) ** 2
@@ -241,11 +234,8 @@ def pin_figures(bterm, dbu):
         above["diff"] = (f"{name} on {layer.getName()}: {um2(whole_diff, ROUND_FLOOR)} um2 of diffusion, "
                          f"{um2(diff, ROUND_FLOOR)} joined on {layer.getName()} and below, "
                          f"more first on {diff_layer.getName()}")
-    if first_gate is not None and first_gate > 0:
-        diff_text = f", first diffusion on {joined[first_diff][0].getName()}" if first_diff is not None else ", no diffusion"
-        stated = f"stated {um2(gate, ROUND_FLOOR)} on {gate_layer.getName()}" if gate > 0 else "stated 0"
-        above["gate"] = (f"{name} on {layer.getName()}: first gate {um2(gates[first_gate], ROUND_FLOOR)} um2 joined "
-                         f"on {joined[first_gate][0].getName()}{diff_text}; {stated}")
+    if gate_layer != layer:
+        above["gate"] = f"{name} on {layer.getName()}: first gate joined on {gate_layer.getName()}"
     return lines, above
 
 

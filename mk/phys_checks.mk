@@ -304,9 +304,8 @@ selftest-power-report:
 
 # The partition's abstract from the views stage gets its antenna figures, which the check must
 # pass, and a second write must leave it byte for byte the same. Copies without one pin's
-# figures, without one pin, with one changed figure, with a diffusion on a pin whose wiring
-# joins it only above the pin's layer, or with a gate area on a pin whose gates join only above it
-# behind a diffusion must fail and name the pin.
+# figures, without one pin, with one changed figure, or with a diffusion on a pin whose wiring
+# joins it only above the pin's layer must fail and name the pin.
 ANTENNA_SELFTEST := $(PHYS_SELFTEST)/lef-antenna
 ANTENNA_LEVEL := --odb build/lpm_level/final.odb --lef $(ANTENNA_SELFTEST)
 selftest-lef-antenna:
@@ -354,25 +353,6 @@ selftest-lef-antenna:
 	@grep -qF "FAIL pin $$(cat $(ANTENNA_SELFTEST)/diff_above.pin) has figures other" \
 	  $(PHYS_SELFTEST)/lef-antenna-diff-above.log \
 	  || { echo "self-test lef-antenna-diff-above: the pin is not named"; exit 1; }
-	@# The first pin whose wiring joins a gate only above the pin's layer, and a diffusion no higher,
-	@# must state a gate area of 0, and a copy that gives it that gate's area (which would lower the
-	@# ratio of a gate outside the level on the layers below) must fail and name the pin.
-	@line=$$(grep -m 1 '^  gate above: .*; stated 0$$' $(PHYS_SELFTEST)/lef-antenna-write.log); \
-	pin=$$(echo "$$line" | awk '{print $$3}'); area=$$(echo "$$line" | awk '{print $$8}'); \
-	test -n "$$pin" && test -n "$$area" \
-	  || { echo "self-test lef-antenna-gate-above: the write lists no pin that joins a gate only above its layer and states 0"; exit 1; }; \
-	awk -v pin="$$pin" '$$0 == "  PIN " pin {inside = 1} inside && $$1 == "ANTENNAGATEAREA" && $$2 == "0" {found = 1} \
-	  $$0 == "  END " pin {inside = 0} END {exit !found}' $(ANTENNA_SELFTEST)/written.lef \
-	  || { echo "self-test lef-antenna-gate-above: the write does not state a gate area of 0 on $$pin"; exit 1; }; \
-	awk -v pin="$$pin" -v area="$$area" '$$0 == "  PIN " pin {inside = 1} \
-	  inside && $$1 == "ANTENNAGATEAREA" {sub(/ANTENNAGATEAREA 0 /, "ANTENNAGATEAREA " area " ")} \
-	  $$0 == "  END " pin {inside = 0} {print}' $(ANTENNA_SELFTEST)/written.lef > $(ANTENNA_SELFTEST)/gate_above.lef; \
-	echo "$$pin" > $(ANTENNA_SELFTEST)/gate_above.pin; \
-	echo "self-test lef-antenna-gate-above: $$pin given $$area um2 of gate"
-	$(call phys_expect,fail,lef-antenna-gate-above,$(LEF_ANTENNA) --check $(ANTENNA_LEVEL)/gate_above.lef)
-	@grep -qF "FAIL pin $$(cat $(ANTENNA_SELFTEST)/gate_above.pin) has figures other" \
-	  $(PHYS_SELFTEST)/lef-antenna-gate-above.log \
-	  || { echo "self-test lef-antenna-gate-above: the pin is not named"; exit 1; }
 
 phys-checks-self-test: selftest-util selftest-em selftest-clock-width selftest-tm2 selftest-taps selftest-flat \
   selftest-spef-units selftest-power-report selftest-partition-feed selftest-lef-antenna
