@@ -180,7 +180,7 @@ Release 1.0's hand-off views and sign-off records were read as chip integration 
    * - HR-6
      - Found on release 1.1's top GDS by the strict antenna deck (run 022): two nets from a top buffer into a partition input, at ratios near 508 and 593 against 200. Inside the partition each input climbs from its Metal2 pin to Metal4 and reaches its diode only there, but the partition's LEF gives the diode's area on the pin's layer, so the top's antenna check and repair take the top's wire as protected from Metal2 up.
      - medium
-     - Open. The LEF should give each diffusion on the layer at which the pin's wiring first reaches it, or the partition's port diodes should join the pin below Metal4; either needs a new ``make signoff``. On the layout of run 023 (main, after the BIST mode change) five nets of this kind are marked (50 markers), two of them at the partition's own input hold cells and one on a partition output, whose driver inside the partition joins the pin only through Metal3 while the LEF gives its diffusion on Metal2. signoff/pending, row ``lpm_top-antenna-strict``.
+     - Open, narrowed. aaf44b8 writes each pin's figures from what the partition's wiring joins to the pin layer by layer: a diffusion only where it is joined on the pin's layer or below, the gate area joined on the first layer that joins a gate, and per layer only the joined metal ("Sancerre-LPM integration notes", Antenna figures). The ECO stages' antenna margin adds the partitions' joined metal for every gate on a partition's net. In run 025 (make signoff from a clean clone of aaf44b8, SIGNOFF PASS at both levels) the strict deck marks one cell, 8 markers at 200.66 against 200: a top buffer on a net into a partition pin whose gate the partition joins only above the pin's layer, so that check_antennas divides the top's metal by a gate not yet joined (runs/025-antenna-layers.rst). A second rule that states such a gate as 0 (run 026, a top-only trial) left 20 markers on two cells and one net over check_antennas' limit, and was taken out. signoff/pending, row ``lpm_top-antenna-strict``.
      - ``make antenna-strict-lpm_top``
 
 BIST mode change

@@ -55,22 +55,24 @@ Every signal pin of both LEFs carries the antenna figures of the level's own lay
    :header-rows: 1
 
    * - statement
-     - sum over the pin's net inside the level
+     - what the level's wiring on the pin's net joins to the pin
      - rounding to 0.0001 um2
    * - ``ANTENNAPARTIALMETALAREA`` a ``LAYER`` metal
-     - area of the routed wires, via pads and pin shapes on that metal layer, overlaps counted once
+     - area of the routed wires, via pads and pin shapes on that metal layer that the wiring on that layer and below joins to the pin, overlaps counted once
      - up
    * - ``ANTENNAPARTIALCUTAREA`` a ``LAYER`` cut
-     - area of the via cuts on that cut layer
+     - area of the via cuts on that cut layer that the wiring up to that cut layer joins to the pin
      - up
    * - ``ANTENNADIFFAREA`` a ``LAYER`` pin layer
-     - ``ANTENNADIFFAREA`` of every cell pin on the net, which counts the drivers, tie cells and antenna diodes
+     - ``ANTENNADIFFAREA`` of the cell pins (drivers, tie cells and antenna diodes) that the wiring on the pin's layer and below joins to the pin; no statement where that is none
      - down
-   * - ``ANTENNAGATEAREA`` a ``LAYER`` pin layer, under ``ANTENNAMODEL OXIDE1``
-     - ``ANTENNAGATEAREA`` of every input pin on the net, of the kit's cells, the SRAMs and any partition, as the LEFs read into the database state them
+   * - ``ANTENNAGATEAREA`` a ``LAYER`` L, under ``ANTENNAMODEL OXIDE1``
+     - ``ANTENNAGATEAREA`` of the input pins (of the kit's cells, the SRAMs and any partition, as the LEFs read into the database state them) that the wiring on layer L and below joins to the pin, L being the lowest routing layer, from the pin's own up, on which any gate is joined; 0 on the pin's layer for an input that reaches no gate
      - down
 
-Metal and cut areas are rounded up and gate and diffusion areas down, so that a ratio computed from the figures is never below the true one. The figures cover one net only, up to the first cell, and leave out the metal inside the SRAMs and partitions. The gate and diffusion areas are given on the pin's own layer, whatever layers the net climbs inside the level before it reaches them. Where an input reaches its diode only through a higher metal, a tool that reads the figure counts the diode as protecting the outside wire from the pin's layer up, where the kit's antenna deck counts it only from that higher metal. Release 1.1's partition has such inputs (``wr_addr[0]`` and ``bist_addr[5]`` among them, reaching their diodes through Metal4), and two of them leave nets at the top over the kit's ratio ("Sancerre-LPM status", Open). The top's own LEF is written the same way; whether any of the top's inputs reaches its diffusion only through a higher metal was not checked.
+Metal and cut areas are rounded up and gate and diffusion areas down, so that a ratio computed from the figures is never below the true one. Two shapes join where they touch on one layer or where a cut touches the metal just below or above it, and a cell's pin shapes count as one. A piece of wire that reaches the pin only through a higher layer is not charged with the pin while its own layer is etched, so it counts on its own layer only when the wiring on that layer and below joins it. The figures cover one net only, up to the first cell, and leave out the metal inside the SRAMs and partitions.
+
+A diffusion or gate can join the pin on a higher layer than the pin's: the partition's inputs leave the pin on Metal2 or Metal3 and often reach their port diode only on Metal4 or Metal5 (162 of the 290 signal pins of run 024's partition reach some diffusion only above the pin's layer). OpenROAD's antenna check and repair take a pin's diffusion and gate as joined from the pin's own layer up, whatever layer the LEF names, so each figure is the least over the layers where it applies: the diffusion joined on the pin's layer, and the gate area joined on the first layer that joins a gate. A tool that reads the figures therefore never counts a diffusion that the wiring has not yet joined, and may ask for a diode that the level's own wiring makes needless on higher layers. The gate figure has the opposite effect on gates outside the level on the same net: a checker that takes it from the pin's layer up divides the outside wire's metal on the layers below that first gate by a gate that is not yet joined there, and reads their ratio too low. Run 025's top has one such gate over the kit's ratio ("Sancerre-LPM status", Open); a chip's router should keep a margin on nets into pins whose log line (below) gives the first gate above the pin's layer. ``flow/lef_antenna.py`` lists in its log (build/L/logs/views_antenna.log) every pin whose wiring joins some diffusion, or its first gate, only above the pin's layer, with the areas and layers. The top's own LEF is written the same way.
 
 Every signal pin has at least one ``ANTENNAPARTIALMETALAREA``. Every input has an ``ANTENNAGATEAREA`` and every output an ``ANTENNADIFFAREA``. An input whose net reaches no cell gets ``ANTENNAGATEAREA 0``, as the top's unused ``apb_paddr[1:0]`` and ``host_data[59:57]`` do. A gate area on an output or a diffusion area on an input is written only where the net has one, for example where an input has a diode. A tie cell is a driver, so the partition's ``out_key[5:0]`` carry its diffusion area. A signal pin without figures is one that lacks a figure that these rules require. The script fails and names the pin for such a pin, for one whose figures differ from the database, for a pin that only one of the LEF and the database holds, and for a net that reaches an input pin whose LEF states no gate area.
 

@@ -15,6 +15,8 @@ Main since release 1.1
 
 Main differs from release 1.1 by the BIST mode change ("Sancerre-LPM design review", BIST mode change): the top SRAM wrappers' guard assertions with the core reset as exemption, and every mode's constraints at both levels holding the macros' ``A_BIST_EN`` pins by case analysis in place of the BIST select registers, so that those registers' paths are timed. One ``make signoff`` from a clean clone beside the locked limits into an empty build folder (run 023, 3 h 15 min at 12 threads; runs/023-bist-mode.rst) gave SIGNOFF PASS at ``lpm_level`` (setup +0.118 ns, hold +0.054 ns) and at ``lpm_top`` (setup +0.303 ns, hold +0.077 ns) with the lock check passing; it ran with ``--record``, so the record check was not applicable. Run 024 repeated it from a clean clone of db446e9 with byte-identical netlists and DEFs and the same sign-off figures, and runs/signoff.csv holds its record (runs/024-repeat.rst). The top bench's nine runs passed, ``bist_reset`` among them. Every one of the project's own simulation and physical checks passed on the same build except the strict antenna deck on the top's GDS (Open). ``signoff run --release``, the kit's extra DRC rules and ``make handoff`` were not run on main; release 1.1's hand-off stays that of 7851146.
 
+Main then changes the antenna figures of both LEFs and the ECO stages' antenna margin (aaf44b8; "Sancerre-LPM integration notes", Antenna figures): each pin's diffusion, gate and metal are what the level's wiring joins to the pin layer by layer, and the margin adds a partition's joined metal for every gate on the partition's net. One ``make signoff`` from a clean clone of aaf44b8 beside the locked limits (run 025, 3 h 12 min at 12 threads; runs/025-antenna-layers.rst) gave SIGNOFF PASS at ``lpm_level`` (byte-identical to run 024: setup +0.118 ns, hold +0.054 ns) and at ``lpm_top`` (setup +0.212 ns, hold +0.078 ns), with ``--record``, so the record check was not applicable; runs/signoff.csv stays run 024's. The top holds 635 antenna diodes (run 024: 301). Every own check passed on the same build except the strict antenna deck at the top, now 8 markers on one cell (Open). Main's flow is aaf44b8's; the later commits change checks and documents only.
+
 Release 1.1
 -----------
 
@@ -28,7 +30,7 @@ Release 1.0 is commit 755efb3. One ``make signoff`` from a clean clone of it int
 Open
 ----
 
-* The strict antenna deck at the top (signoff/pending, ``lpm_top-antenna-strict``). On run 023's top GDS with the partitions inside it marks the input gates of five cells, 50 markers (runs/023-bist-mode.rst, Strict antenna deck at the top). Four are on nets from the top into partition inputs: the top's buffers into ``u_level3``'s ``wr_addr[5]`` and ``u_level5``'s ``wr_data[12]`` (ratios 696.7 and 640.2 against 200), and the partition's own input hold cells on ``bist_addr[2]`` in ``u_level4`` and ``bist_addr[0]`` in ``u_level2`` (1141.3 and 313.9). Inside the partition those inputs reach their diodes only above the pin's layer, and the partition's LEF gives the diodes' area on the pin's layer, so sign-off's antenna check at the top and the top's repair take the wires as protected. The fifth is the D input of the top's ``u_fence.req_subtree[26]_reg``, on a net from ``u_level5``'s output ``fence_subtree[2]``, marked at 231.3 from Metal2 up: the same LEF figure on an output, since inside the partition the output buffer joins the pin's Metal2 only through Metal3, and the top's diode on that net is joined through Metal3 too. Release 1.1 (run 022) had two nets of the first kind (20 markers), release 1.0 eight nets over the ratio; the partition's GDS alone has none. The fix (each diffusion given in the LEF on the layer at which the pin's wiring first reaches it, or the partition's port diodes joined below the pin's next layer) is not made, and needs a new ``make signoff``.
+* The strict antenna deck at the top (signoff/pending, ``lpm_top-antenna-strict``). On run 025's top GDS with the partitions inside it marks one cell, 8 markers: the top's buffer ``place11668``, on ``u_walker.wr_data[43]`` into ``u_level5``'s ``wr_data[43]``, at a cumulative ratio of 200.66 through Metal4 against 200, which sign-off's check_antennas reads at 97.0 (runs/025-antenna-layers.rst). The partition's LEF states that pin's gate area on Metal5, where its wiring first joins a gate, and check_antennas takes it as joined from the pin's layer (Metal4) up, so it divides the top's Metal4 by a gate that is not yet joined there. Runs 023 and 024 marked five cells (50 markers) and release 1.1 two nets (20 markers); the partition's GDS alone has none. A rule that states such a gate as 0 and a margin that divides by the judged gate alone (run 026, a top-only trial) left 20 markers on two cells and one net over check_antennas' limit, and were taken out. A fix needs a LEF figure that does not lower the top's own gates' ratio on the layers below the partition's first gate, or the partition's gates joined on the pin's layer, and a new ``make signoff``.
 
 Known weaknesses
 ----------------
@@ -50,7 +52,9 @@ Known weaknesses
 * The TopMetal2 spacing check applies the wide-metal rule to the taps, the only TopMetal2 shapes of the top over 5 um wide; the straps and the ring are 5 and 4 um wide.
 * The counter saturation bench (tb/lpm_regs_tb.sh) tests the register file alone, since sign-off's bench may not force inside the design; sign-off's coverage therefore still misses the saturation branch.
 * The antenna figures in each LEF cover the level's own wiring on a pin's net up to the first cell, and leave out the metal inside the SRAMs and partitions on that net. No signal pin of the top reaches a partition or SRAM pin directly, so the top's figures are complete today.
-* Each LEF gives a pin's gate and diffusion areas on the pin's own layer, whatever metal the level's wiring climbs before it reaches them. A partition input that reaches its diode only above the pin's layer is thus taken as protected from Metal2 up by sign-off's antenna check at the top and by the top's repair; five such nets, four into partition inputs and one from a partition output whose driver joins its pin only through Metal3, break the kit's ratio at the top in run 023 (Open). Whether any input of the top's own LEF is of that kind was not checked.
+* Each LEF states one gate area per pin, as check_antennas reads one. Where the level's wiring joins the first gate only above the pin's layer (115 of the partition's 186 inputs in run 025), the figure is that gate's area, stated on its layer, and a checker that takes it from the pin's layer up divides the outside wire's metal on the lower layers by a gate that is not yet joined there (Open). The diffusion is stated only where it is joined on the pin's layer, so a checker never counts a diode that is not yet joined, and may ask for diodes that the level's own wiring makes needless higher up.
+* The ECO stage's antenna margin at the top adds a partition's joined metal to every gate on its net on every unprotected layer, whether or not the gate and the partition pin are joined on that layer, so it places diodes that the strict deck does not ask for: on run 025's final top it still reads 32 gate pins at or over 190, of which the deck marks none.
+* The partition's margin judges its four SRAMs' ``A_BIST_EN`` at 270 after the ECO stage's diodes (runs 024 and 025): check_antennas reads no diode joined below their unprotected layers. The strict deck passes them.
 * ``lpm_top_tb +test=bist_reset`` cuts BIST in the root table's test with ``BIST_INVERT`` set, when the sixteen banks' fail bits should already be set, and reads ``BIST_RESULT`` as 0 after the reset. It does not read the fail bits before the reset, so that the reset clears them rests on ``+test=bist_invert``'s result, not on a reading in the same run. It also takes BIST's entry as at most 64 cycles when it checks that the reset fell inside the table's window.
 * ``make check-sram-guard`` (the mode-change rule's own bench, b481c4c) was added after run 023 and did not run in its ``make signoff``; it passes on the same RTL.
 * Synthesis merges the top stages' two equal select registers, so ``u_nexthop.bist_en_q_reg`` drives the ``A_BIST_EN`` of both top macros.

@@ -1336,3 +1336,73 @@ Each run that decided something has its record in this folder (NNN-name.rst), an
      -  
      - 50 markers, as run 023
      -  
+   * - 025-antenna-layers
+     - aaf44b8
+     - lpm_level
+     - make signoff from a clean clone with --record: SIGNOFF PASS, lock passed; byte-identical to run 024
+     - +0.118
+     -  
+     - +0.054
+     -  
+     - drc, routing, LVS clean
+     - 376,091
+   * - 025-antenna-layers
+     - aaf44b8
+     - lpm_top
+     - ECO stage, final database extracted, three antenna margin rounds
+     - +0.212
+     -  
+     - +0.081
+     -  
+     - 0 markers
+     - 
+   * - 025-antenna-layers
+     - aaf44b8
+     - lpm_top
+     - make signoff from a clean clone with --record: SIGNOFF PASS, lock passed
+     - +0.212
+     -  
+     - +0.078
+     -  
+     - drc, routing, LVS clean
+     - 400,414
+   * - 025-antenna-layers
+     - aaf44b8
+     - lpm_level
+     - strict antenna deck
+     - 
+     -  
+     - 
+     -  
+     - 0 markers
+     - 
+   * - 025-antenna-layers
+     - aaf44b8
+     - lpm_top
+     - strict antenna deck, partitions inside
+     - 
+     -  
+     - 
+     -  
+     - 8 markers: 2 gate shapes of 1 cell
+     - 
+   * - 026-gate-trial
+     - fadf92b
+     - lpm_top
+     - top only on a copy of run 025's build, ECO stage, final database extracted
+     - +0.278
+     -  
+     - +0.084
+     -  
+     - 0 markers; check_antennas 1 net
+     - 
+   * - 026-gate-trial
+     - fadf92b
+     - lpm_top
+     - strict antenna deck, partitions inside
+     - 
+     -  
+     - 
+     -  
+     - 20 markers: 4 gate shapes of 2 cells
+     - 

@@ -144,3 +144,10 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
 024-repeat,db446e9,lpm_level,signoff_pass,0.118,,0.054,,0,376091
 024-repeat,db446e9,lpm_top,signoff_pass,0.303,,0.077,,0,398596
 024-repeat,db446e9,lpm_top,antenna_strict_deck,,,,,50,
+025-antenna-layers,aaf44b8,lpm_level,signoff_pass,0.118,,0.054,,0,376091
+025-antenna-layers,aaf44b8,lpm_top,eco_final_extracted,0.212,,0.081,,0,
+025-antenna-layers,aaf44b8,lpm_top,signoff_pass,0.212,,0.078,,0,400414
+025-antenna-layers,aaf44b8,lpm_level,antenna_strict_deck,,,,,0,
+025-antenna-layers,aaf44b8,lpm_top,antenna_strict_deck,,,,,8,
+026-gate-trial,fadf92b,lpm_top,eco_final_extracted,0.278,,0.084,,0,
+026-gate-trial,fadf92b,lpm_top,antenna_strict_deck,,,,,20,
